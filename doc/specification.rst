@@ -1,0 +1,946 @@
+.. |K| replace:: 4
+
+=========================
+dac_backend specification
+=========================
+
+``dac_backend`` is the digital back end of a four-channel 8 GS/s direct RF synthesis DAC, built in the ASAP7
+kit for 1.0 GHz. In every cclk cycle it takes eight 12-bit samples per channel from the upconverter. In every
+dclk cycle it gives each channel's DAC core 608 switch controls and 384 delay-trim bits. Each channel is one
+hardened partition, ``dac_channel``, placed four times as ``u_ch0`` to ``u_ch3``. The top holds the ingress,
+the reference delay memories, the long-term learning engines, the packet lanes and the cclk trunk.
+
+A partition turns each sample into 31 thermometer cells and a group of 7 binary cells and encodes them for
+return-to-zero quad switching, so every cell switches once in every sample whatever the data. The timing error
+of a cell then no longer depends on the code, and it can be trimmed out. The partition compares the
+observation receiver's samples with a delayed copy of the stream, correlates the residual with the switching
+sign of each of its 64 learned switch pairs, and dumps the result to the top. The top sums the dumps over many
+windows and steps each pair's delay trim by one code at a time.
+
+This document gives the design and the reasons for its numbers. The ports, word formats and registers, and the
+outcome wherever two requests meet, are given in the interface specification.
+
+Targets
+=======
+
+The targets below are the limits of the block. The sign-off configuration of each level holds them, and the
+project's own scripts check the ones that sign-off does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Value
+   * - Clocks
+     - cclk and dclk0 to dclk3 at 1.0 GHz in the functional mode, 100 MHz in scan shift
+   * - Setup
+     - SS corner, 0.63 V, 100 C, with OCV, 30 ps uncertainty
+   * - Hold
+     - SS and FF corners, 8 ps uncertainty
+   * - Throughput
+     - 8 samples per channel in every cycle, sustained
+   * - Latency
+     - ingress to DAC port at most 10 cycles, identical in all four channels
+   * - dclk tree
+     - insertion at most 350 ps, skew at most 80 ps
+   * - cclk through the hierarchy
+     - insertion at most 595 ps, skew at most 100 ps
+   * - Port registers
+     - within 25 ps of their clock's mean arrival, at every corner
+   * - Utilization
+     - partition 58%, top 52%
+   * - Channels between partitions
+     - at most 10 um
+   * - SLVT cells
+     - at most 28% of cells
+   * - Static IR drop
+     - 2% per rail in all, 0.5% inside a partition and 1.5% at the top
+   * - Size
+     - partition 26,000 placed instances (ceiling 52,000 cells), top 15,000 (ceiling 30,000)
+
+The port budgets are listed with the ports in the interface specification.
+
+Data flow and latency
+=====================
+
+Channel N's sample word arrives on ``ing_data[96N+95:96N]`` and is registered in the channel's slice of the north
+band. It crosses the band to a boundary register at the partition's north edge and is written into the
+partition's sample FIFO. The read side takes it out on dclk, remaps and encodes it, and registers it at the DAC
+port. The latency from ingress to the DAC port is exactly 9 cycles in every channel, one cycle inside the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Cycle
+     - Domain
+     - Stage
+   * - 0
+     - cclk
+     - ingress register, in the north band under the channel's pins
+   * - 1
+     - cclk
+     - boundary register at the partition's north edge (top level)
+   * - 2
+     - cclk
+     - FIFO entry written (partition)
+   * - 3 to 5
+     - cclk to dclk
+     - entry held, the read side trailing the write side by 4 entries
+   * - 6
+     - dclk
+     - FIFO read register
+   * - 7
+     - dclk
+     - remap stage (thermometer decode and binary split)
+   * - 8
+     - dclk
+     - quad-switching encode
+   * - 9
+     - dclk
+     - DAC port register (``dac_data``, 608 bits)
+
+Each side of the FIFO counts its own cycles from one sysref event (section Alignment), so the count, and with it
+the latency, is the same in all four channels. The read register loads an entry four cycles after it was written,
+in the middle of the eight entries. The two captures of one sysref event may therefore lie up to 3 cycles apart in
+either direction before a read could overtake its write or find its entry already rewritten.
+
+Reference path
+--------------
+
+The reference runs beside the live stream. The ingress word is written with a tag into the channel's two 64x64
+two-port SRAMs in every cycle, read back D cycles later, registered, and sent to the partition on ``smp_ref``
+through the same FIFO. In the cycle in which ``smp_live`` carries the word captured at ingress edge n, ``smp_ref``
+carries the word captured at edge n - D. D is a top register with a range of 3 to 63. Each SRAM word carries four
+samples, an even parity bit for each sample and a tag that holds the write address. The read side checks the
+parities and the tag's address and sets sticky top status bits on a mismatch. The check starts 64 cycles after the
+cclk reset ends, when every entry has been written since the reset.
+
+Loop alignment
+--------------
+
+The delay from the DAC port through the DAC core and the receiver back to the observation port is a whole number
+of samples, not of words. The interface specification describes it by M dclk cycles and jd samples. D moves the
+reference in whole words, so the partition also takes a sample offset j (0 to 7). It keeps the previous reference
+word and takes each observed position from the current or the previous word. A loop of M cycles and jd samples is
+matched exactly by D = M + K and j = jd, where K is the partition's loop constant. K is given in section Loop
+constant. You find D and j at bring-up as the setting with the smallest sum of ``|r|`` over a window.
+
+Loop constant
+-------------
+
+The loop constant K is |K| cycles. It is fixed by the partition's pipelines, that is, by the depth of the port
+path and of the observation's capture and residual stages against the reference's path from the FIFO read
+register. A change of those pipelines changes K, and this section with it. With the testbench's loop of M = 4 and
+jd = 3, the learning runs use D = 4 + |K| and j = 3.
+
+Units
+=====
+
+The partition holds the units below. Flop and instance counts are estimates at NUM_ACC = 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 12 12
+
+   * - Unit
+     - Function
+     - Flops
+     - Instances
+   * - ``ch_fifo``
+     - 8-entry FIFO of 193 bits (live word, reference word, sysref mark), write and read counts set by
+       alignment
+     - 1,700
+     - 4,500
+   * - ``ch_remap``
+     - eight samples to 31 thermometer and 7 binary cells, quad-switching encode, DAC port register
+     - 1,500
+     - 3,500
+   * - ``ch_replica``
+     - the same remap of the two reference samples at the observed positions, giving each pair's switching sign
+     - 400
+     - 1,500
+   * - ``ch_residual``
+     - observation capture in the south port band, gain and offset applied to the reference, residual
+       registered and copied eight times, three side accumulators
+     - 500
+     - 2,200
+   * - ``ch_corr``
+     - NUM_ACC 24-bit accumulators with a one-cycle update, snapshot bank and dump sequencer
+     - 3,100
+     - 13,000
+   * - ``ch_trim``
+     - 64 six-bit trim codes, dither LFSR, mean hold, 384-bit trim port register
+     - 900
+     - 2,500
+   * - ``ch_ctrl``
+     - command FIFO (cclk to dclk), response FIFO (dclk to cclk), registers, window timer and sequence, status
+     - 700
+     - 1,800
+
+The top holds the units below, with estimates for all four channels together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 12 12
+
+   * - Unit
+     - Function
+     - Flops
+     - Instances
+   * - ``top_ingress`` (x4)
+     - ingress and sysref registers of a channel slice
+     - 420
+     - 500
+   * - ``top_refdelay`` (x4)
+     - reference SRAM write and read addressing, parity and tag check, reference register
+     - 500
+     - 1,500
+   * - ``top_boundary`` (x4)
+     - boundary registers for the live and reference words, 768 bits in all
+     - 770
+     - 900
+   * - ``top_learn`` (x4)
+     - dump intake, read-modify-write of the 256x64 SRAM, cleared flags, sweep count, sign-sign update,
+       trim commands
+     - 1,200
+     - 6,000
+   * - ``top_packet``
+     - packet decode, request queue, top registers, status lane
+     - 800
+     - 3,000
+   * - ``top_chanif`` (x4)
+     - command selection and response routing of a channel, dclk reset synchronizer
+     - 200
+     - 800
+
+A sample's top five bits select the 31 thermometer cells and its low seven bits drive the seven binary cells, so
+a sample needs 38 cells. Each cell has two switch pairs, A and B, so a sample gives 76 port bits and a word 608.
+The 64 learned pairs are the 62 thermometer pairs and the binary group's A and B pairs. Each of the two binary
+pairs has one trim that all seven binary cells share. Each trim is 6 bits, so the trim port is 384 bits.
+
+Memories
+========
+
+Every memory sits behind a wrapper (``mem_tp64x64``, ``mem_sp256x64``) with a behavioral model of the project's
+own, because the kit's models have other ports or OR their writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 14 24 14
+
+   * - Memory
+     - Kit macro
+     - Count
+     - Size (um)
+     - Use
+     - Clock
+   * - reference delay
+     - ``fakeregfile_64x64`` (one write port, one read port)
+     - 8
+     - 8.36 x 28.0
+     - two per channel, each with 48 sample bits, 4 parity bits and a 12-bit tag
+     - cclk
+   * - long-term accumulators
+     - ``fakeram_256x64`` (single port)
+     - 4
+     - 16.72 x 42.0
+     - one per channel, read-modify-write
+     - cclk behind a gate
+
+The macros have all their pins on the west edge on M4, so each is placed R0 or MY with its pin edge facing its
+logic. Only typical views exist. Timing through the macros therefore carries a 10% derate, and every power or
+timing figure that rests on them is an estimate.
+
+Sizing parameter NUM_ACC
+========================
+
+NUM_ACC, a parameter of ``dac_channel``, sets the number of short-window accumulators. It moves the partition's
+size more than anything else. NUM_ACC is 64 at the trial, to be confirmed by trial synthesis. The design supports
+32 to 64.
+
+At 64 each learned pair has its own accumulator. Below 64 the pairs rotate, and every accumulator works in every
+window. Window w of a sweep has the phase p and the base pair below, and accumulator k learns pair
+(base + k) mod 64.
+
+.. code-block:: text
+
+   windows_per_phase = 64 / gcd(64, NUM_ACC)
+   p    = w / windows_per_phase                     (integer division)
+   base = ((w mod windows_per_phase) * NUM_ACC) mod 64
+
+Each phase is kept for 64/gcd(64, NUM_ACC) windows, which is the smallest number of windows that gives every pair
+the same share. A sweep is all four phases taken in this way, 4 x 64/gcd(64, NUM_ACC) valid windows. Over a sweep
+every pair is learned NUM_ACC/gcd(64, NUM_ACC) times at each phase. Keeping the phase fixed for these windows is
+needed, because a phase that changed with every window would lock to the rotation and leave half of the long-term
+words empty at NUM_ACC = 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_ACC
+     - Windows per phase
+     - Windows per sweep
+     - Times each pair is learned per phase and sweep
+   * - 64
+     - 1
+     - 4
+     - 1
+   * - 48
+     - 4
+     - 16
+     - 3
+   * - 40
+     - 8
+     - 32
+     - 5
+   * - 32
+     - 2
+     - 8
+     - 1
+
+Values that share few factors with 64 make the sweep long (33 gives 256 windows), so a value with a large common
+factor is preferred. Values above 64 are not supported. At 76 every binary pair would be learned separately, but
+76 pairs at four phases need 304 long-term words where the store has 256, so such a value needs a new store layout
+and a new review.
+
+NUM_ACC is set once, from the first synthesis. The chosen value is the one whose placed estimate comes nearest
+26,000 instances. The placed estimate is the synthesized cell count plus the taps, hold buffers and clock tree
+that placement adds, because a synthesis count alone is well below what placement reports. Trial synthesis runs
+at NUM_ACC = 32 and 64 and compares cells and area.
+
+Learning
+========
+
+Observation and residual
+------------------------
+
+The observation port returns two samples per cycle, taken at positions p and p + 4 of the observed word. The
+partition drives the phase p (0 to 3) to the receiver on ``obs_phase``. The replica remap takes the two reference
+samples that match the observed positions and gives each pair's switching sign for them. For a sample at port
+position s with value x, pair k has the sign below.
+
+- If k and s differ in parity, the sign is 0 (A pairs fire in even samples, B pairs in odd ones).
+- Otherwise d is the cell's on bit (x[6], the largest binary cell, for pairs 62 and 63), and the sign is +1 when
+  d = 1 and -1 when d = 0.
+
+The two observed samples sit at port positions (p - j) mod 8 and (p + 4 - j) mod 8, which have the same parity.
+In one window only the pairs of that side collect nonzero terms, and the other side's accumulators stay at zero.
+
+The residual of each of the two samples is the observation less the scaled reference, in signed sample units
+(x - 2048).
+
+.. code-block:: text
+
+   r_i = obs_i - ((1 + g) * ref_i + o)                      i = 0, 1
+   (1 + g) * ref_i  is computed as  ref_i + ((g * ref_i) >>> 10)    (arithmetic shift, floor)
+   r_i  saturates to 13 bits signed, -4096 to 4095
+
+The gain g is 8 bits signed with an LSB of 2^-10, so it covers -12.5% to +12.4%. The offset o is 8 bits signed in
+sample LSBs.
+
+Side accumulators and the gain and offset loops
+-----------------------------------------------
+
+Three side accumulators run over the accumulating cycles of each window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Sum
+     - Adds in every accumulating cycle
+   * - ``sum_r``
+     - r_0 + r_1
+   * - ``sum_rs``
+     - r_i times the sign of ref_i (+1 for ref_i >= 0, else -1), for both samples
+   * - ``sum_abs``
+     - ``|r_0| + |r_1|``, saturating at 2^23 - 1
+
+At the end of every valid window, with the loops enabled, the offset steps by the sign of ``sum_r`` and the gain
+by the sign of ``sum_rs`` (no step on a zero sum), both saturating at -128 and 127. The residual is thus measured
+against the receiver's own gain and offset, so a receiver gain error or offset does not bias the pairs. Without
+the loops, a 1 LSB offset with a 1% gain error and no skew would put about 2,048 per window into an always-on
+cell's accumulator and about 13,300 into a mid-scale cell's, as a real skew would.
+
+``sum_abs`` is kept for the alignment search. It is reported at the end of every window, valid or not, as bits
+22 to 7 of the sum.
+
+Correlation
+-----------
+
+In every accumulating cycle accumulator k adds ``r_0 * s(pair(k), pos_0) + r_1 * s(pair(k), pos_1)``, where s is
+the switching sign above. The accumulators are 24 bits signed and saturate. One cycle adds at most
+2 x 4,096 = 8,192 in magnitude, so a 1,024-cycle window reaches at most 2^23. Only that single positive value lies
+outside the 24-bit range, and it saturates to 2^23 - 1.
+
+Windows and guard
+-----------------
+
+A window lasts W cycles (256 to 1,024). Its first G cycles (the guard, 0 to 255) accumulate nothing. At the end of
+the window every accumulator is copied to the snapshot bank and cleared in the same cycle. The phase changes only
+at a window boundary, and ``obs_phase`` with it. The guard must be at least the loop delay of the phase select,
+that is, the number of cycles from a change of ``obs_phase`` at the port until the observation words at the
+accumulate stage are sampled at the new phase. It depends on the receiver, and the reset value of 16 covers the
+testbench's receiver with room to spare. The window timer runs from the dclk reset. A restart ends the current
+window at once without a dump and starts the next with the same w.
+
+Valid windows and the dump
+--------------------------
+
+A window is valid when all of the following held for its whole length:
+
+- learning was on,
+- both clock domains were out of reset (the synchronized cclk reset included),
+- the read side of the sample FIFO was aligned,
+- D, j and the phase did not change (a write of D or j restarts the window).
+
+The first window after a phase change is valid only if G is at least the loop delay of the phase select, which is
+yours to ensure.
+
+Only a valid window advances w. An invalid window is cleared and not dumped, and the next window repeats its w.
+The snapshot of a valid window is sent on the response port as NUM_ACC words in order of k, at most one word every
+two dclk cycles. A dump of 64 words takes 128 cycles, half of the shortest window, so it always ends before the
+next window does. Each dump word carries its pair, phase, window number and a sweep end flag. Learning on and off
+take effect at a window boundary. When learning is turned off, the window in progress still ends, is dumped if
+valid, and learning stops once the dump has drained.
+
+Long-term store
+---------------
+
+Each channel's 256x64 SRAM holds one word for each learned pair and phase, at address pair x 4 + phase. A word is
+a 48-bit signed sum and a 16-bit window count that saturates. A window adds at most 2^23 in magnitude, so 65,535
+windows stay below 2^39 and the sum cannot wrap.
+
+Beside the SRAM sits a register of 256 cleared flags, all set by a cclk reset. A dump merge into a flagged word
+writes the window's value with a count of 1 and clears the flag. A merge into any other word adds the value and
+increments the count. A reset or an update thus clears the store without writing it. A packet store read of a
+flagged word answers zero.
+
+Trim update
+-----------
+
+The engine counts sweeps from the dump words that carry both the sweep end and the last word flags. After S
+completed sweeps (SWEEPS, 1 to 15) it runs an update. It reads the four words of each pair in turn, pair 0 first,
+and sets each word's cleared flag in the same cycle as it reads it, whatever the threshold result. A merge that
+follows the read therefore starts a new sum, and a merge that comes before it is included. The pair's total is the
+sum of its four sums, with a flagged word counting zero.
+
+A pair steps by one code when ``|total| > T x 256``, where T is the THRESHOLD register. The step's direction follows
+the sign of the total and the channel's polarity bit.
+
+.. code-block:: text
+
+   step = -sign(total)    when polarity = 0
+   step = +sign(total)    when polarity = 1          (+1 is one code up)
+
+The polarity is needed because the way a late pair's correlation points depends on the DAC core's trim sense and
+on the receiver's sampling instant. With a pair error of e_k = skew_k + sense x (code_k - 32) and a correlation
+that has the sign of sigma x e_k, learning converges with polarity 0 when sense x sigma = +1 and with polarity 1
+when sense x sigma = -1. Section Bring-up gives the measurement. The engine sends each step as a trim command on
+the channel's command port, and after the last pair it sends an update end. The sweep count restarts when an
+update starts, and sweeps that end while it runs count toward the next update. While the engine is off it takes
+the channel's dump words and drops them, so the response port never stalls, and no update starts. An update that
+has started still finishes.
+
+Mean hold of the trim codes
+---------------------------
+
+The gain loop absorbs an error that all pairs share. A common trim error would then be left in place, and the
+codes could drift together to 0 or 63. On every update end the partition therefore holds the mean of each side.
+
+- If the sum of the 32 A codes (even k) is at least 32 x 33 = 1,056, every A code moves down by one, saturating
+  at 0.
+- If that sum is at most 32 x 31 = 992, every A code moves up by one, saturating at 63.
+- The B codes (odd k) are held in the same way.
+
+This keeps the mean of each side within one code of 32, and the difference between the sides with it. A delay that
+all pairs of one side share is therefore trimmed by one code at most. Trim updates should start only after g and o
+have settled (section Bring-up).
+
+Store port
+----------
+
+The SRAM's single port is shared in a fixed order: a dump merge first, then a packet store read, then the update's
+reads. A merge reads in one cycle and writes the sum in the next, and no other access falls between the two. At
+the shortest window (256 cycles) and NUM_ACC = 64 with one sweep per update, a sweep of four windows takes 512 of
+1,024 cycles for merges and 256 for the update's reads. That leaves 25% for store reads, whose answers go to the
+status lane directly and never through the command port. A store read is answered within 200 cclk cycles.
+
+Convergence time
+----------------
+
+An update moves a pair by one code at most, and updates come once every S sweeps. At NUM_ACC = 64, W = 256 and
+S = 1, a sweep takes about 1,024 cycles, so a pair that is 31 codes from its target needs about 32 us. At
+NUM_ACC = 32 the sweep is twice as long, and so is the time. A longer window or more sweeps per update scales it
+in proportion.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 12 12 34
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Reaches
+   * - ``cclk``
+     - ``cclk``
+     - 1.000 ns
+     - 10.0 ns
+     - the top and each partition's write side
+   * - ``dclk0`` to ``dclk3``
+     - ``dclk0`` to ``dclk3``, the partition's ``dclk``
+     - 1.000 ns
+     - 10.0 ns
+     - one partition's read side
+
+Inside a partition the clocks are named ``cclk`` and ``dclk``. The dclks come from each channel's DAC divider.
+They are mesochronous with cclk and with each other, and they are timed as asynchronous.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port (``cclk_rst_n`` and ``dclk0_rst_n`` to ``dclk3_rst_n`` at the
+top, ``cclk_rst_n`` and ``dclk_rst_n`` at the partition). Each is synchronized by a plain two-flop synchronizer in
+every domain that it reaches and is then used synchronously, because the kit's scan flops have no reset pin. A
+reset must be held for at least 8 cycles of the slowest clock that it reaches. Every clock gate's enable register
+loads its functional enable or the synchronized reset, so gated registers are clocked, and reset, while the reset
+is asserted.
+
+Each crossing FIFO (sample, command and response) is reset as one unit. A side stays in reset while its own
+synchronized reset or the other side's synchronized reset is asserted. Its ready and valid outputs toward the
+other domain rise only when both sides have seen the release. What each reset leaves in the design is given below.
+What the ports show during a reset, and what happens to transfers in flight, is given in the interface
+specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - State
+     - cclk reset alone
+     - dclkN reset alone
+     - both
+   * - top registers, engines
+     - reset values in all channels, engines off
+     - channel N's engine drops a running update, sends no further command for it, and restarts its sweep count
+     - reset values, engines off
+   * - long-term store
+     - all cleared flags set
+     - channel N's cleared flags all set
+     - all cleared flags set
+   * - sample FIFO alignment
+     - lost in every channel, both sides wait for a sysref
+     - lost in channel N
+     - lost
+   * - partition registers, g and o
+     - kept
+     - reset values in channel N (g = o = 0)
+     - reset values
+   * - trim codes
+     - kept
+     - 32 in channel N, dither seed reloaded
+     - 32
+   * - window in progress
+     - invalid in every channel, w kept
+     - invalid in channel N, w back to 0
+     - invalid, w back to 0
+   * - sticky alignment errors
+     - cleared in every channel
+     - cleared in channel N
+     - cleared
+   * - other channels
+     - (all affected)
+     - not affected
+     - (all affected)
+
+A cclk reset alone keeps the learned trims, so the DAC resumes with them once the channel has been aligned again.
+A dclk reset alone clears channel N's store because the sums in it were measured with trim codes that the reset has
+discarded.
+
+Modes
+-----
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). In shift the tester drives every clock
+port at 100 MHz. Every clock gate takes ``scan_en`` as its test enable, so all gated registers shift.
+
+Crossings and their constraints
+-------------------------------
+
+All clock-domain crossings but one are inside the partition:
+
+- the sample FIFO (cclk to dclk), whose read register loads only while the synchronized write-side aligned flag is
+  set,
+- the command FIFO (cclk to dclk) and the response FIFO (dclk to cclk), each with Gray-coded pointers,
+- the write side's status bits, synchronized into dclk,
+- each side's synchronized reset into the other domain.
+
+At the top, ``top_chanif`` synchronizes each ``dclkN_rst_n`` into cclk to reject packets for a channel in reset.
+The reset ports are asynchronous inputs and reach only the first stages of their synchronizers.
+
+Every crossing and every asynchronous input has a set_max_delay of one period (1.0 ns) with -ignore_clock_latency
+and a set_false_path -hold, each with its reason written beside it. The maximum delay bounds the data path alone,
+because the phase between the clocks is unknown. It keeps the bits of a Gray pointer within one period of each
+other. A clock group or a full false path is never used, because either would remove that bound.
+
+Alignment
+=========
+
+Both sides of channel N's sample FIFO count cycles. ``ing_sysref`` is captured by cclk with the word presented at
+the same edge, and ``smp_sysref`` travels with that word. ``dacN_sysref`` is captured by dclkN in a bare register
+in the south port band. A side aligns its count on the first sysref after its own reset ends, or after an arm
+(a write of ARM), and until then it waits.
+
+- The write side writes every word at its count mod 8. While waiting it writes mark = 0. The first word with
+  ``smp_sysref`` = 1 goes to entry 0 with mark = 1 and the count starts at 0. While aligned, a word with
+  ``smp_sysref`` = 1 at a count that is a multiple of 8 is written with mark = 1, and one at any other count sets
+  the sticky ``wr_align_error`` and moves nothing.
+- The read side gives the idle code at the DAC port while it waits. The captured ``dac_sysref`` sets its count so
+  that the read register loads entry 0 six cycles later. If that entry has mark = 1, the read side is aligned and
+  data flows from the DAC port three cycles after that. If not, it keeps waiting (it re-arms itself), and the port
+  stays idle. While aligned, a ``dac_sysref`` that is not a multiple of 8 cycles from the alignment sets the sticky
+  ``rd_align_error`` and moves nothing, and a read of an entry with mark = 1 at any count but 0 sets the sticky
+  ``mark_error`` and sends the read side back to waiting.
+
+Every later sysref must fall on a multiple of 8 cycles of the count. One that does not is reported and changes
+nothing, so the latency never moves. The mark check catches a slip of either side. A sysref that reached only one
+side, or reached the sides at different events, leaves the port idle instead of giving a latency other than 9.
+The arm reaches the write side when the command is accepted on the cclk side, and the read side later, when it
+executes. Both sides report their state in STATUS, and you send one sysref only after both report waiting. The
+exact outcomes are tabulated in the interface specification, section Alignment events.
+
+Bring-up
+========
+
+Bring each channel up in the order below. The registers are described in the interface specification.
+
+1. Hold every reset for at least 8 cycles and release it. Read STATUS until bits 1 and 2 (write side and read side
+   waiting) are both set.
+2. Send one sysref event to ``ing_sysref`` and every ``dacN_sysref``, with the captures of each channel within
+   3 cycles of each other. STATUS bit 0 then shows the channel aligned. If it stays clear, write ARM and start
+   again.
+3. Find D and j. With learning off and G at 16 or more, write each D from 3 to 63 and each j from 0 to 7, wait two
+   windows after each write, and read ABS_SUM. The residual is smallest at the right alignment, D = M + K and
+   j = jd.
+4. Set GUARD to at least the loop delay of the phase select.
+5. Run the gain and offset loops alone. Set CTRL bits 0 and 1 (learning and loops) with the channel's engine off
+   (LEARN bit 0 clear), so that the dump words are dropped and the trims stay at 32. Read GAIN and OFFSET_O until
+   they change by no more than one code over eight windows.
+6. Find the polarity. Turn the engine on with THRESHOLD at 65,535, so that no pair steps, and SWEEPS at 4. Choose
+   a thermometer pair near mid-scale. After UPDATES increments, wait two sweeps and read the pair's four store
+   words, then write its trim 4 codes higher. After the next update, wait two sweeps and read the four words again.
+   If their sum rose, the polarity is 0. If it fell, the polarity is 1. Write the pair's code back.
+7. Set the polarity, a THRESHOLD above what noise alone gives over S sweeps, and SWEEPS. Learning then runs. Trim
+   updates start only now, after g and o have settled, so that the gain loop cannot hide a common trim error.
+
+Dither (CTRL bit 2) can stay on through every step.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The first outline is derived from the estimated areas. A partition holds about 5,000 um2 of cells. At 58%
+utilization it needs about 8,620 um2, which a partition of 125 x 70.2 um (260 rows) gives at 57%. The width of
+125 um also takes the 1,021 south pins at one pin every second M5 track (0.096 um), which use 98 um of the edge.
+
+The four partitions sit in a row with 8 um channels between them and 8 um at each end, so the die is
+4 x 125 + 3 x 8 + 2 x 8 = 540 um wide. At about 3.5:1 it is 540 / 3.5 = 154 um tall. The top's utilization counts
+the partitions by their full footprint:
+
+.. code-block:: text
+
+   top cells            2,300 um2
+   SRAMs                4,682 um2   (8 x 8.36 x 28.0 + 4 x 16.72 x 42.0)
+   partitions          35,100 um2   (4 x 125 x 70.2)
+   total               42,082 um2
+   core at 52%         80,930 um2   against a die of 540 x 154 = 83,160 um2
+
+The core may thus lie about 1.6 um inside the die on every side. The outline is set again at RTL freeze from the
+areas measured at the first placement.
+
+Partitions
+----------
+
+The partitions sit flush with the south core edge, each facing its DAC core, with 8 um channels between them
+(the limit is 10 um). Inside a partition the data flows north to south. The FIFO's write side lies under the north
+edge, and the correlation bank in the middle is a guided region with the residual's copies at its center. The
+608 DAC port registers, the 384 trim port registers and the observation capture registers lie in a band along the
+south edge, in pin order.
+
+North band
+----------
+
+The north band is about 78 um tall and is cut into four slices of 135 um, one above each partition. A slice holds
+its ingress pins and registers along the north edge, its two 64x64 SRAMs and its 256x64 SRAM (33.4 um wide side by
+side, 42 um tall), its reference delay and learning engine, and its boundary registers along the partition's north
+edge. The 192 sample bits of a channel thus run straight south for about 80 um on M5 and M7. A slice holds about
+1,170 um2 of SRAM and 600 um2 of cells in 10,530 um2, so the band is lightly filled and leaves room for the trunk
+and the sample routes. The packet lanes, registers, status and the cclk pin sit at the center of the north edge.
+
+Pins
+----
+
+The partition's south pins (``dac_data``, ``dac_trim``, ``obs_data``, ``obs_phase``, ``dac_sysref``, ``dclk``,
+``dclk_rst_n``) lie in the DAC core's cell order on M5. Its 282 north pins lie on M5 above the FIFO's write side.
+At the top, each channel's south pins lie on the die's south edge under their partition, and the north pins (the
+ingress lanes of each slice, and at the center the packet, status, clock, reset and scan pins) on its north edge.
+
+Routing layers
+--------------
+
+Partitions route M1 to M6 and have their supply pins on M6. The top routes M1 to M7 and keeps a third of the M7
+tracks free, as routing blockage stripes, for the chip's routes over the block. M8 and M9 carry the top's power
+mesh. M7 straps run over the whole die, because M6 and M8 are both horizontal and M8 can reach the partitions' M6
+pins and the band's M6 straps only through M7.
+
+The M7 budget over the 540 um width is derived below. The M7 pitch is 0.064 um. A 0.544 um strap covers 8.5
+pitches and blocks about 9 to 10 tracks with its spacing, so a pair of straps blocks about 19 tracks.
+
+.. code-block:: text
+
+   M7 tracks                        540 / 0.064   = 8,437
+   reserved for the chip (1/3)                      2,812
+   power straps, a pair of 0.544 um every 10.8 um   about 19 of 169 tracks = 11%, 950 tracks
+   left for signals                                 about 4,675 tracks, 55%
+
+A slice has about 1,170 M7 tracks left for signals, so a channel's 192 sample bits use at most a sixth of them even if every one
+runs on M7. The cclk drop of each slice takes a few tracks more. Over each SRAM an M5 grid crosses its M4 supply
+pins.
+
+Utilization
+-----------
+
+Utilization is placed standard cells (taps and the clock tree included, fill and decap not) plus macros, over the
+core. The partition's 58% is read in this way. At the top the partitions count as macros by their full footprint, so the
+top's 52% is (top cells + SRAMs + partition footprints) over the top core. This is the reading under which a 42 um
+SRAM fits the north band of a 3.5:1 die, and it is what the tools report.
+
+Power grid and IR drop
+----------------------
+
+The static drop of a partition's cells adds the partition's own drop from its M6 pins to the top's drop from the
+bump sources on M9 to those pins. The 2% per rail is therefore shared out as 0.5% inside the partition and 1.5% at
+the top (3.5 mV and 10.5 mV at the kit's 0.7 V).
+
+Sign-off adds 6 mW to each 256x64 beyond its Liberty power, which states about 2.7 mW at one access a cycle. Each
+64x64's Liberty already states about 5.4 mW with both ports clocked in every cycle, above the 4 mW per two-port
+macro that the IR target assumes, so nothing is added to it. The SRAMs thus count about 35 mW for the four 256x64 and about 43 mW
+for the eight 64x64. These and all power and IR figures that include the SRAMs rest on typical-only views and are
+estimates.
+
+Clock tree and regions
+======================
+
+cclk enters at the center of the north edge and runs as a planned trunk along the north band on M6, with
+non-default width and spacing, and one drop on M7 for each channel slice. Each drop feeds its slice's tree and its
+partition's ``cclk`` pin. The center registers (packet and status) are balanced to the same mean as the slices.
+Each dclkN enters its partition's south edge next to the port bank, and the port band's branch is balanced to the
+mean of all dclk registers.
+
+The cclk limits apply through the hierarchy and are split between the levels.
+
+.. code-block:: text
+
+   insertion   595 ps = 200 ps  partition pin to write-side flops
+                      + 395 ps  top, root to the partition's cclk pin
+   skew        100 ps =  40 ps  inside the partition
+                      +  20 ps  early tap of the partition pin
+                      +  40 ps  across the top's own registers
+
+At the top, ``u_chN/cclk`` is tapped early by the partition's own insertion (taken from its abstract), within
+20 ps, so that the partition's flops land at the mean of the top's registers. Without the split a partition adds
+about 150 ps of tree behind its pin and lands about 85 ps after the top's registers.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``) sit behind the ``clk_gate`` wrapper. Each
+gate's enable comes from a register next to the gate, so it meets setup against the gate's early arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Level
+     - Clock
+     - Gate enable
+     - Insertion limit
+     - Skew limit
+   * - port bank
+     - partition
+     - dclk
+     - none
+     - 350 ps
+     - 80 ps
+   * - trim codes
+     - partition
+     - dclk
+     - trim request, mean hold or reset
+     - 350 ps
+     - 80 ps
+   * - correlation bank
+     - partition
+     - dclk
+     - learning enable or reset
+     - 350 ps
+     - 80 ps
+   * - partition logic
+     - partition
+     - dclk
+     - none
+     - 350 ps
+     - 80 ps
+   * - all dclk sinks
+     - partition
+     - dclk
+     - any
+     - 350 ps
+     - 80 ps
+   * - dclk port registers
+     - partition
+     - dclk
+     - none
+     - within 25 ps of the dclk mean
+     -
+   * - write side
+     - partition
+     - cclk through the top
+     - none
+     - 595 ps
+     - 100 ps
+   * - top logic
+     - top
+     - cclk
+     - none
+     - 595 ps
+     - 100 ps
+   * - learning engine
+     - top
+     - cclk
+     - engine enable, update running or reset
+     - 595 ps
+     - 100 ps
+   * - accumulator SRAMs
+     - top
+     - cclk
+     - any port access or reset
+     - 595 ps
+     - 100 ps
+   * - all cclk sinks
+     - both
+     - cclk
+     - any
+     - 595 ps
+     - 100 ps
+   * - cclk port registers
+     - top
+     - cclk
+     - none
+     - within 25 ps of the cclk mean
+     -
+
+The port register rows hold every corner to 25 ps, inside sign-off's own 30 to 50 ps. A project script reports each
+region's insertion and skew from the routed databases as the region table, which is part of the hand-off. The cclk
+rows come from flat timing of the top with all four partitions, each partition's parasitics read at its instance
+path, because neither level alone sees them. The partitions' timing views are written one corner per session from
+an SDC without set_driving_cell.
+
+Port timing
+===========
+
+The DAC core times its side against dclk at its own pin. The dclk port budgets (``dac*``, ``obs*``) therefore count
+from the dclk pin edge at both levels, and the partition's dclk insertion is counted exactly once, inside the
+partition. The cclk ports count from the mean arrival of the top's cclk registers. The budgets of the boundary
+nets (``smp_*``, ``cmd_*``, ``rsp_*``) are the project's and are checked by flat timing of the whole hierarchy.
+The margins at the SS corner follow from the 1,000 ps period and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Port
+     - Budget
+     - What is left
+   * - ``dacN_data``
+     - out 400 ps
+     - 570 ps from the dclk pin for insertion, clock-to-output and the route, so 220 ps after the full 350 ps of
+       insertion
+   * - ``dacN_trim``, ``obsN_phase``
+     - out 450 ps
+     - 520 ps, so 170 ps after the full insertion
+   * - ``obsN_data``, ``dacN_sysref``
+     - in 500 ps
+     - 470 ps plus the insertion for the route and setup. For hold the input path needs a delay of about the FF
+       corner's insertion plus 8 ps, which the partition's own hold repair adds next to the capture registers
+   * - ``ing_*``, ``pkt_*`` inputs
+     - in 450 ps
+     - 520 ps from the pin to the ingress or packet register, which sit under their pins
+   * - ``sts_*``, ``pkt_ready``
+     - out 500 ps
+     - 470 ps from the register's clock to the pin
+
+Scan
+====
+
+Flops become scan flops after the floorplan, and the chains are stitched by location after global placement. No
+chain crosses a clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. A
+partition has one cclk chain and four dclk chains, and the top has two cclk chains, so S = 4 x 5 + 2 = 22. A project
+script flushes every chain in simulation.
+
+Verification
+============
+
+One self-checking testbench of the top, written from this specification and the interface specification, drives
+all four channels with different dclk phases. Each partition is tested where it stands, in that bench. A reference
+model in Python gives the expected port words and learning results.
+
+The testbench models the DAC core and the receiver in integer arithmetic, as the reference model does. It decodes
+each DAC port word back into its eight samples (X = 128 x thermometer cells on + the binary value) and knows each
+pair's switching sign.
+
+.. code-block:: text
+
+   e_k  = skew_k + sense * (t_k - 32)          t_k: the dac_trim field of pair k at the same edge
+   y(n) = (X(n) - 2048) + sigma * sum_k s_k(n) * e_k
+   obs  = clamp(2048 + ((y * (1024 + gain_err)) >>> 10) + rx_offset, 0, 4095)
+
+The receiver takes M = 4, jd = 3 and a phase delay of 2 cycles unless a run says otherwise. Learning is taken to
+have converged when every code is within one code of 32 - sense x skew_k. This holds while the mean of skew_k over
+each side is within one code of zero, because of the mean hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - sustained traffic in all channels, prints ``FIGURE samples_per_cycle``, ``FIGURE latency_cycles`` and
+       ``FIGURE latency_spread_cycles``, and gives the activity for power
+   * - ``learn``
+     - a modeled skew on some pairs is trimmed out, after the D and j search, and the run prints the windows per
+       sweep
+   * - ``learn_polarity``
+     - the DAC model's trim sense each way, converging only with the matching polarity bit
+   * - ``receiver_error``
+     - receiver gain error and offset with and without skew
+   * - ``gain_step``
+     - a step of the receiver's gain during learning, with the codes' mean held at 32
+   * - ``reset_cclk``, ``reset_dclk``
+     - each reset alone in mid-traffic, with an access in the first cycle after it ends
+   * - ``sysref``
+     - later sysrefs on and off the count, to every domain and to one
+   * - ``packets``
+     - packet configuration, status, back-pressure and rejects
+   * - ``store_collision``
+     - merges, store reads and update reads on one store word
+
+The project's own scripts add a four-state simulation of the reset in which no control output is unknown, the scan
+chain flush, flat timing across the hierarchy, and the region table.
