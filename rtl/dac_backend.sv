@@ -171,6 +171,7 @@ module dac_backend (
   ) u_learn0 (
     .clk       (cclk),
     .rst       (rst),
+    .channel_reset(in_reset[0]),
     .scan_en   (scan_en),
     .engine_en (engine_en[0]),
     .polarity  (polarity[0]),
@@ -280,6 +281,7 @@ module dac_backend (
   ) u_learn1 (
     .clk       (cclk),
     .rst       (rst),
+    .channel_reset(in_reset[1]),
     .scan_en   (scan_en),
     .engine_en (engine_en[1]),
     .polarity  (polarity[1]),
@@ -389,6 +391,7 @@ module dac_backend (
   ) u_learn2 (
     .clk       (cclk),
     .rst       (rst),
+    .channel_reset(in_reset[2]),
     .scan_en   (scan_en),
     .engine_en (engine_en[2]),
     .polarity  (polarity[2]),
@@ -498,6 +501,7 @@ module dac_backend (
   ) u_learn3 (
     .clk       (cclk),
     .rst       (rst),
+    .channel_reset(in_reset[3]),
     .scan_en   (scan_en),
     .engine_en (engine_en[3]),
     .polarity  (polarity[3]),

@@ -7,6 +7,7 @@ module top_learn
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        channel_reset,
   input  logic        scan_en,
   input  logic        engine_en,
   input  logic        polarity,
@@ -119,7 +120,7 @@ module top_learn
   // The gate opens one cycle after its enable, so every gated event below is qualified by
   // engine_active, a copy of the gate's own enable register.
   assign merge_in_port = (port_kind == PORT_MERGE_READ) || (port_kind == PORT_MERGE_WRITE);
-  assign engine_enable = engine_en || busy || dump_held || merge_in_port;
+  assign engine_enable = engine_en || busy || dump_held || merge_in_port || channel_reset;
 
   clk_gate u_engine_gate (
     .clk    (clk),
@@ -165,8 +166,10 @@ module top_learn
   assign sweeps_needed = (sweeps == 4'd0) ? 4'd1 : sweeps;
   assign update_start = !busy && engine_en && engine_active && (sweep_count >= sweeps_needed);
 
+  // Restart the sweep count while the channel is in dclk reset
+  // The trim codes return to 32 there, so sums and sweeps gathered before the reset no longer apply.
   always_ff @(posedge engine_clk) begin
-    if (rst) begin
+    if (rst || channel_reset) begin
       sweep_count <= '0;
     end else if (update_start) begin
       sweep_count <= sweep_count - sweeps_needed + {3'b0, sweep_done};
@@ -255,7 +258,7 @@ module top_learn
 
   // Set a word's cleared flag as the update reads it, clear it as a merge writes it
   always_ff @(posedge engine_clk) begin
-    if (rst) begin
+    if (rst || channel_reset) begin
       flags <= '1;
     end else if (port_kind == PORT_UPDATE_READ) begin
       flags[port_addr] <= 1'b1;
@@ -469,9 +472,9 @@ module top_learn
     else $error("store port taken during a merge");
 
   // An update read leaves the word's flag set, a merge write leaves it clear
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) port_kind == PORT_UPDATE_READ |=> flags[$past(port_addr)])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || channel_reset !== 1'b0) port_kind == PORT_UPDATE_READ |=> flags[$past(port_addr)])
     else $error("flag not set at update read");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) port_kind == PORT_MERGE_WRITE |=> !flags[$past(port_addr)])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || channel_reset !== 1'b0) port_kind == PORT_MERGE_WRITE |=> !flags[$past(port_addr)])
     else $error("flag not cleared at merge write");
 
   // Nothing in the gated engine moves while its clock is stopped
