@@ -43,7 +43,6 @@ module ch_ctrl
   output logic        win_valid,
   output logic        acc_en,
   output logic [1:0]  phase,
-  output logic [5:0]  base,
   output logic        sweep_end,
   output logic [4:0]  win_num,
   output logic [1:0]  obs_phase,
@@ -60,11 +59,6 @@ module ch_ctrl
   output logic [5:0]  trim_rd_pair,
   input  logic [5:0]  trim_rd_code
 );
-
-  // Window sequence for this accumulator count
-  localparam int WINDOWS_PER_PHASE = windows_per_phase(NUM_ACC);
-  localparam logic [5:0] LAST_SUB = 6'(WINDOWS_PER_PHASE - 1);
-  localparam logic [5:0] BASE_STEP = 6'(NUM_ACC % NUM_PAIRS);
 
   // Answer a read this many cycles after it issues, when every earlier write is visible
   localparam logic [2:0] READ_WAIT = 3'd6;
@@ -490,8 +484,6 @@ module ch_ctrl
   logic        dump_pending;
   logic        dump_last;
   logic        off_pending;
-  logic [5:0]  sub;
-  logic [5:0]  sub_next;
   logic [1:0]  phase_next;
 
   // Count the window and its guard. A restart ends the window in the next cycle.
@@ -560,24 +552,20 @@ module ch_ctrl
     end
   end
 
-  // Step the sequence after a valid window only
-  assign sub_next = (sub == LAST_SUB) ? 6'd0 : sub + 6'd1;
-  assign phase_next = (sub == LAST_SUB) ? phase + 2'd1 : phase;
+  // Step the phase after a valid window only
+  // A sweep is four windows, one for each phase, at either accumulator count.
+  assign phase_next = phase + 2'd1;
 
   always_ff @(posedge dclk) begin
     if (d_side_rst) begin
-      sub <= 6'd0;
       phase <= 2'd0;
       obs_phase <= 2'd0;
-      base <= 6'd0;
       sweep_end <= 1'b0;
       valid_count <= 16'd0;
     end else if (win_valid) begin
-      sub <= sub_next;
       phase <= phase_next;
       obs_phase <= phase_next;
-      base <= base + BASE_STEP;
-      sweep_end <= (phase_next == 2'd3) & (sub_next == LAST_SUB);
+      sweep_end <= (phase_next == 2'd3);
       valid_count <= valid_count + 16'd1;
     end
   end
