@@ -1,33 +1,43 @@
 # Correlation bank and window sequence
 
-from math import gcd
-
 import numpy as np
 
 from .constants import ACCUMULATOR_BITS, PAIRS, PHASES
 
 ACCUMULATOR_MAX = (1 << (ACCUMULATOR_BITS - 1)) - 1
 ACCUMULATOR_MIN = -(1 << (ACCUMULATOR_BITS - 1))
+ACCUMULATOR_COUNTS = (32, 64)
 
 
-def windows_per_phase(num_acc):
-    return PAIRS // gcd(PAIRS, num_acc)
+def check_accumulator_count(num_acc):
+    if num_acc not in ACCUMULATOR_COUNTS:
+        raise ValueError(f"NUM_ACC must be 32 or 64, not {num_acc}")
 
 
 def windows_per_sweep(num_acc):
-    return PHASES * windows_per_phase(num_acc)
+    check_accumulator_count(num_acc)
+    return PHASES
 
 
-def window_schedule(window_index, num_acc):
-    """Phase and base pair of window w of a sweep."""
-    per_phase = windows_per_phase(num_acc)
-    phase = window_index // per_phase
-    base = ((window_index % per_phase) * num_acc) % PAIRS
-    return phase, base
+def window_side(phase, offset):
+    """Parity of the port positions p - j and p + 4 - j, the only side whose pairs switch."""
+    return (phase - offset) & 1
 
 
-def accumulator_pair(base, accumulator):
-    return (base + accumulator) % PAIRS
+def window_schedule(window_index, offset):
+    """Phase and active side of window w of a sweep: one window per phase."""
+    phase = window_index % PHASES
+    return phase, window_side(phase, offset)
+
+
+def accumulator_pair(accumulator, num_acc, side):
+    """pair(k) = k with 64 accumulators, 2k + side with 32."""
+    stride = PAIRS // num_acc
+    return stride * accumulator + (stride - 1) * side
+
+
+def accumulator_pairs(num_acc, side):
+    return np.array([accumulator_pair(k, num_acc, side) for k in range(num_acc)], dtype=np.int64)
 
 
 def accumulate(value, increment):
@@ -36,21 +46,22 @@ def accumulate(value, increment):
 
 class CorrelationBank:
     def __init__(self, num_acc):
+        check_accumulator_count(num_acc)
         self.num_acc = num_acc
         self.values = [0] * num_acc
 
-    def add(self, base, residuals, signs):
+    def add(self, side, residuals, signs):
         """residuals: the two r values; signs: the two 64-entry sign rows of their samples."""
         for accumulator in range(self.num_acc):
-            pair = accumulator_pair(base, accumulator)
+            pair = accumulator_pair(accumulator, self.num_acc, side)
             increment = residuals[0] * signs[0][pair] + residuals[1] * signs[1][pair]
             self.values[accumulator] = accumulate(self.values[accumulator], increment)
 
 
-def dump_word(accumulator, num_acc, phase, base, sweep_end, window_number, value):
+def dump_word(accumulator, num_acc, phase, side, sweep_end, window_number, value):
     """rsp_data[39:0] of one dump word."""
     last = 1 if accumulator == num_acc - 1 else 0
-    pair = accumulator_pair(base, accumulator)
+    pair = accumulator_pair(accumulator, num_acc, side)
     word = last << 38
     word |= (phase & 3) << 36
     word |= pair << 30
@@ -75,13 +86,13 @@ def parse_dump_word(word):
     }
 
 
-def correlate_window(residuals, signs, base, num_acc):
+def correlate_window(residuals, signs, side, num_acc):
     """Accumulator values after a window.
 
     residuals: cycles x 2, signs: cycles x 2 x 64. The running sums are checked against the
     24-bit range, and only a run that leaves it is redone cycle by cycle with saturation.
     """
-    pairs = (base + np.arange(num_acc)) % PAIRS
+    pairs = accumulator_pairs(num_acc, side)
     increments = (residuals[:, :, None] * signs[:, :, pairs]).sum(axis=1)
     if len(increments) == 0:
         return [0] * num_acc

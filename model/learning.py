@@ -5,8 +5,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .constants import CODE_MID, PAIRS, SAMPLES_PER_WORD
-from .correlation import (correlate_window, dump_word, parse_dump_word, window_schedule,
-                          windows_per_sweep)
+from .correlation import (check_accumulator_count, correlate_window, dump_word, parse_dump_word,
+                          window_schedule, windows_per_sweep)
 from .dac_core import core_outputs_vector, pair_signs_of_samples, receive_vector
 from .replica import REGRESSORS
 from .residual import loop_update, residual_vector, side_sums_vector
@@ -27,7 +27,7 @@ PHASE_PIPELINE = 2
 @dataclass
 class WindowResult:
     phase: int
-    base: int
+    side: int
     accumulators: list
     sum_r: int
     sum_rs: int
@@ -105,6 +105,7 @@ class LearningModel:
                  reference_shift=0, hold_mean=True):
         self.scenario = scenario
         self.num_acc = scenario["num_acc"]
+        check_accumulator_count(self.num_acc)
         self.window = scenario["window"]
         self.guard = scenario["guard"]
         self.threshold = scenario["threshold"]
@@ -118,6 +119,8 @@ class LearningModel:
         self.rx_offset = scenario["receiver"]["offset"]
         self.delay_cycles = scenario["loop_delay"]["cycles"]
         self.delay_samples = scenario["loop_delay"]["samples"]
+        # the sample offset j as bring-up finds it
+        self.offset_j = self.delay_samples
         self.phase_delay = scenario["phase_delay"]
         self.update_delay = update_delay
         self.step_spacing = step_spacing
@@ -140,7 +143,7 @@ class LearningModel:
         return np.stack([first, first + 4], axis=1)
 
     def run_window(self, cycle):
-        phase, base = window_schedule(self.window_index, self.num_acc)
+        phase, side = window_schedule(self.window_index, self.offset_j)
         offsets = np.arange(self.guard, self.window)
         cycles = cycle + offsets
 
@@ -164,11 +167,11 @@ class LearningModel:
         reference = self.stream[referenced.reshape(-1)].reshape(-1, 2)
         residuals = residual_vector(obs, reference, self.gain, self.offset)
         signs = self.regressor(reference.reshape(-1), referenced.reshape(-1) % SAMPLES_PER_WORD)
-        values = correlate_window(residuals, signs.reshape(-1, 2, PAIRS), base, self.num_acc)
+        values = correlate_window(residuals, signs.reshape(-1, 2, PAIRS), side, self.num_acc)
         sum_r, sum_rs, sum_abs = side_sums_vector(residuals, reference)
 
         self.previous_phase = phase
-        return WindowResult(phase, base, values, sum_r, sum_rs, sum_abs)
+        return WindowResult(phase, side, values, sum_r, sum_rs, sum_abs)
 
     def apply_update(self, end_cycle):
         steps, totals = run_update(self.store, self.threshold, self.polarity)
@@ -187,7 +190,7 @@ class LearningModel:
         """Send the snapshot as dump words and merge them; True when the sweep's last word came."""
         finished = False
         for accumulator, value in enumerate(window.accumulators):
-            word = dump_word(accumulator, self.num_acc, window.phase, window.base, sweep_end,
+            word = dump_word(accumulator, self.num_acc, window.phase, window.side, sweep_end,
                              window_number, value)
             fields = parse_dump_word(word)
             self.store.merge(fields["pair"], fields["phase"], fields["value"])

@@ -2,11 +2,13 @@
 
 import copy
 import random
+from math import gcd
 
 from .align import Channel
 from .constants import (BITS_PER_SAMPLE, CELLS, CODE_MID, LATENCY_CYCLES, MID_SCALE, PAIRS, PHASES,
                         SAMPLES_PER_WORD)
-from .correlation import CorrelationBank, window_schedule, windows_per_sweep
+from .correlation import (CorrelationBank, accumulator_pair, check_accumulator_count, dump_word,
+                          parse_dump_word, window_schedule, windows_per_sweep)
 from .dac_core import ObservationLoop, trim_from_port
 from .gen_vectors import expected_codes, remap_words
 from .learning import PHASE_PIPELINE, CodeTimeline, LearningModel
@@ -83,6 +85,56 @@ def check_store_filled(store, windows):
     assert counts == {windows}, f"window counts {sorted(counts)}"
 
 
+def check_store_sides(store, offset, windows):
+    """Words of a pair at the phases where its own side switches fill; the others are never merged."""
+    for pair in range(PAIRS):
+        for phase in range(PHASES):
+            address = store_address(pair, phase)
+            if (pair & 1) == ((phase - offset) & 1):
+                assert store.count(address) == windows, \
+                    f"pair {pair} phase {phase}: {store.count(address)} windows, not {windows}"
+            else:
+                assert store.cleared[address], f"pair {pair} phase {phase}: merged from the idle side"
+
+
+def check_side_values(values_32, values_64, side):
+    """32 accumulators hold the active side's sums of 64; the idle side's sums are zero."""
+    for accumulator, value in enumerate(values_32):
+        pair = accumulator_pair(accumulator, 32, side)
+        assert value == values_64[pair], f"pair {pair}: {value} at 32 against {values_64[pair]} at 64"
+    idle = [pair for pair in range(PAIRS) if (pair & 1) != side and values_64[pair]]
+    assert not idle, f"idle pairs {idle[:4]} collected data"
+
+
+def sweep_store(schedule):
+    """Merge one sweep given as (phase, pairs) windows, a value of 1 for each pair."""
+    store = LongTermStore()
+    for phase, pairs in schedule:
+        for pair in pairs:
+            store.merge(pair, phase, 1)
+    return store
+
+
+def side_schedule(num_acc, offset):
+    """Pairs and phase of each window, read back from the dump words."""
+    windows = []
+    for window in range(windows_per_sweep(num_acc)):
+        phase, side = window_schedule(window, offset)
+        words = [parse_dump_word(dump_word(k, num_acc, phase, side, 0, window, 1)) for k in range(num_acc)]
+        windows.append((words[0]["phase"], [word["pair"] for word in words]))
+    return windows
+
+
+def rotation_schedule(num_acc):
+    """The earlier mapping: 64 / gcd(64, N) windows per phase, window w learning (w N + k) mod 64."""
+    per_phase = PAIRS // gcd(PAIRS, num_acc)
+    windows = []
+    for window in range(PHASES * per_phase):
+        base = ((window % per_phase) * num_acc) % PAIRS
+        windows.append((window // per_phase, [(base + k) % PAIRS for k in range(num_acc)]))
+    return windows
+
+
 def check_alignment_minimum(abs_sums):
     matched = abs_sums[0]
     others = {shift: value for shift, value in abs_sums.items() if shift}
@@ -116,7 +168,7 @@ def learn(case, updates=UPDATES, **options):
 
 def scalar_window(model, cycle, gain):
     """One window, cycle by cycle, through the port words, the core, the receiver and the replica."""
-    phase, base = window_schedule(model.window_index, model.num_acc)
+    phase, side = window_schedule(model.window_index, model.offset_j)
     codes = model.timeline.current()
     first = cycle - model.delay_cycles - 4
     loop = ObservationLoop(model.skews, model.sense, model.sigma, model.gain_err, model.rx_offset,
@@ -138,7 +190,7 @@ def scalar_window(model, cycle, gain):
             continue
         observed = (obs_word & 0xFFF, obs_word >> 12)
         residuals = [residual(observed[half], picked[half][0], gain, model.offset) for half in (0, 1)]
-        bank.add(base, residuals, signs)
+        bank.add(side, residuals, signs)
         for half in (0, 1):
             sums.add(residuals[half], picked[half][0])
     return bank.values, (sums.sum_r, sums.sum_rs, sums.sum_abs)
@@ -158,7 +210,7 @@ def window_model(case, window_index):
     model.gain = 5
     model.offset = -2
     model.window_index = window_index
-    model.previous_phase = window_schedule(window_index - 1, model.num_acc)[0]
+    model.previous_phase = window_schedule(window_index - 1, model.offset_j)[0]
     return model
 
 
@@ -217,7 +269,19 @@ def main():
     model = window_model(window_case, 3)
     wrong_values, _ = scalar_window(model, 4096, model.gain + 1)
     expect_failure(check_equal, "accumulators", result.accumulators, wrong_values)
-    say("window model equals the cycle-by-cycle path (phase change, base 32, guard 2, dither): ok")
+    say("window model equals the cycle-by-cycle path (phase change, both sides, guard 2, dither): ok")
+
+    # 32 accumulators against 64 on the same windows
+    for window_index in (2, 3):
+        values = {}
+        for num_acc in (32, 64):
+            trial = copy.deepcopy(window_case)
+            trial["num_acc"] = num_acc
+            values[num_acc] = window_model(trial, window_index).run_window(4096).accumulators
+        side = window_schedule(window_index, window_case["loop_delay"]["samples"])[1]
+        check_side_values(values[32], values[64], side)
+    expect_failure(check_side_values, values[32], values[64], 1 - side)
+    say("32 accumulators hold exactly the active side's sums of 64, and the idle side's are zero: ok")
 
     # ABS_SUM over reference alignments, in samples
     abs_sums = {}
@@ -239,8 +303,9 @@ def main():
     for delay in (0, 1000):
         check_equal(f"final codes with trim steps {delay} cycles late",
                     learn(case, update_delay=delay).final_codes, run.final_codes)
+    check_equal("final codes with 64 accumulators", learn({**case, "num_acc": 64}).final_codes, run.final_codes)
     say(f"learn.json converges to 32 - sense*skew in {run.last_change()} updates, "
-        "whatever the step delay: ok")
+        "whatever the step delay, and alike with 64 accumulators: ok")
 
     # polarity
     for sense, sigma in ((1, 1), (-1, 1), (1, -1), (-1, -1)):
@@ -271,22 +336,23 @@ def main():
     say("receiver gain 3% high: each side's mean within one code of 32; "
         "codes started 4 high return only with the hold: ok")
 
-    # rotation at 32 accumulators
-    for num_acc in (32, 40, 48, 64):
-        store = LongTermStore()
-        sweep = windows_per_sweep(num_acc)
-        for window in range(sweep):
-            phase, base = window_schedule(window, num_acc)
-            for accumulator in range(num_acc):
-                store.merge((base + accumulator) % PAIRS, phase, 1)
-        check_store_filled(store, sweep * num_acc // (PAIRS * PHASES))
-    store = LongTermStore()
-    for window in range(2 * PHASES):
-        for accumulator in range(32):
-            store.merge((window * 32 + accumulator) % PAIRS, window % PHASES, 1)
-    expect_failure(check_store_filled, store, 1)
-    say("NUM_ACC 32 fills all 256 store words in one sweep (also 40, 48, 64), "
-        "the phase-locked rotation does not: ok")
+    # store words filled by one sweep
+    offset = case["loop_delay"]["samples"]
+    for trial_offset in (offset, offset + 1):
+        check_store_sides(sweep_store(side_schedule(32, trial_offset)), trial_offset, 1)
+        check_store_filled(sweep_store(side_schedule(64, trial_offset)), 1)
+    expect_failure(check_store_sides, sweep_store(rotation_schedule(32)), offset, 1)
+    blind = [(phase, [2 * k for k in range(32)]) for phase in range(PHASES)]
+    expect_failure(check_store_sides, sweep_store(blind), offset, 1)
+    for num_acc in (0, 40, 48, 76):
+        try:
+            check_accumulator_count(num_acc)
+        except ValueError:
+            continue
+        raise AssertionError(f"NUM_ACC {num_acc} accepted")
+    say("NUM_ACC 32: one sweep of 4 windows fills the 128 words of each pair's own parity and never "
+        "merges the others; 64 fills all 256; the rotation and a side-blind mapping fail; "
+        "40, 48 and 76 are refused: ok")
 
     # store flags
     store = LongTermStore()
