@@ -35,6 +35,7 @@ module ch_fifo
   logic [95:0] entry_live [8];
   logic [95:0] entry_ref [8];
   logic [7:0]  entry_mark;
+  logic [7:0]  entry_lap;
 
   // Write side
 
@@ -44,6 +45,7 @@ module ch_fifo
   logic       wr_off_frame;
   logic [2:0] wr_index;
   logic       wr_mark;
+  logic       wr_lap;
 
   // Place the word. The first sysref while waiting goes to entry 0.
   assign wr_first = smp_sysref & ~wr_aligned & ~wr_arm;
@@ -69,9 +71,16 @@ module ch_fifo
       wr_aligned <= 1'b0;
       wr_align_error <= 1'b0;
       entry_mark <= 8'd0;
+      wr_lap <= 1'b0;
     end else begin
       wr_count <= wr_index + 3'd1;
       entry_mark[wr_index] <= wr_mark;
+      entry_lap[wr_index] <= wr_lap & ~wr_first;
+      if (wr_first) begin
+        wr_lap <= 1'b0;
+      end else if (wr_index == 3'd7) begin
+        wr_lap <= ~wr_lap;
+      end
       if (wr_arm) begin
         wr_aligned <= 1'b0;
         wr_align_error <= 1'b0;
@@ -100,6 +109,8 @@ module ch_fifo
   logic       rd_go_aligned;
   logic       rd_stay_aligned;
   logic       rd_mark_slip;
+  logic       rd_lap;
+  logic       rd_lap_expected;
   logic       rd_load;
 
   // Synchronize the write side state
@@ -127,7 +138,11 @@ module ch_fifo
   assign rd_mark = entry_mark[rd_count];
   assign rd_first_read = ~rd_aligned & rd_counting & ~sysref_seen & (rd_count == 3'd0);
   assign rd_go_aligned = rd_first_read & rd_mark & wr_aligned_sync & ~rd_arm;
-  assign rd_mark_slip = rd_aligned & wr_aligned_sync & rd_mark & (rd_count != 3'd0);
+  // Check the lap of every entry read while aligned
+  // The write side flips each entry's lap bit once per pass, so a read that slips by four cycles or more
+  // against the writes finds the wrong lap. Marks go only to entry 0 and cannot show such a slip.
+  assign rd_lap_expected = (rd_count == 3'd0) ? ~rd_lap : rd_lap;
+  assign rd_mark_slip = rd_aligned & wr_aligned_sync & (entry_lap[rd_count] != rd_lap_expected);
   assign rd_stay_aligned = rd_aligned & wr_aligned_sync & ~rd_mark_slip & ~rd_arm;
   assign rd_load = ~rd_rst & (rd_go_aligned | rd_stay_aligned);
 
@@ -139,6 +154,7 @@ module ch_fifo
       rd_aligned <= 1'b0;
       rd_align_error <= 1'b0;
       mark_error <= 1'b0;
+      rd_lap <= 1'b0;
     end else if (rd_arm) begin
       rd_count <= rd_count + 3'd1;
       rd_counting <= 1'b0;
@@ -147,6 +163,11 @@ module ch_fifo
       mark_error <= 1'b0;
     end else begin
       rd_aligned <= rd_go_aligned | rd_stay_aligned;
+      if (rd_go_aligned) begin
+        rd_lap <= 1'b0;
+      end else if (rd_aligned & (rd_count == 3'd0)) begin
+        rd_lap <= ~rd_lap;
+      end
       if (sysref_seen & ~rd_aligned) begin
         rd_count <= RD_COUNT_LOAD;
         rd_counting <= 1'b1;
