@@ -1,0 +1,92 @@
+# dac_backend scan shift mode
+# Times in ps, capacitance in fF (the ASAP7 library units). Each channel partition u_ch0 to u_ch3 is
+# a hardened block, timed here by its own view.
+
+# clocks
+# The tester drives every clock port at 100 MHz while it shifts.
+create_clock -name cclk -period 10000 [get_ports cclk]
+foreach channel {0 1 2 3} {
+  create_clock -name dclk$channel -period 10000 [get_ports dclk$channel]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM macros
+# The kit gives the SRAMs a typical view only, so their own delays carry 10% either way at every corner.
+set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# mode
+# Shift mode holds scan_en at 1, so every scan flop loads its scan input and the clock gates stay open.
+set_case_analysis 1 [get_ports scan_en]
+
+# port loads and drivers
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# every other port, 40% of the period against the mean arrival of its clock's registers
+source /opt/signoff/sdc.tcl
+set cclk_mean [at_mean_arrival cclk]
+set lane_inputs [get_ports {ing_data ing_sysref pkt_data pkt_valid}]
+set_input_delay {*}$cclk_mean -max 4000 $lane_inputs
+set_input_delay {*}$cclk_mean -min 0 $lane_inputs
+set lane_outputs [get_ports {sts_data sts_valid pkt_ready}]
+set_output_delay {*}$cclk_mean -max 4000 $lane_outputs
+set_output_delay {*}$cclk_mean -min 0 $lane_outputs
+foreach channel {0 1 2 3} {
+  set dclk_mean [at_mean_arrival dclk$channel]
+  set dac_outputs [get_ports "dac${channel}_data dac${channel}_trim obs${channel}_phase"]
+  set dac_inputs [get_ports "obs${channel}_data dac${channel}_sysref"]
+  set_output_delay {*}$dclk_mean -max 4000 $dac_outputs
+  set_output_delay {*}$dclk_mean -min 0 $dac_outputs
+  set_input_delay {*}$dclk_mean -max 4000 $dac_inputs
+  set_input_delay {*}$dclk_mean -min 0 $dac_inputs
+}
+
+# scan ports, 40% of the period against their chain's clock
+# Partition N takes scan_in[5N+4:5N], chain 5N on cclk and the other four on dclkN; the top's own two
+# chains are scan_in[21:20] on cclk. scan_en reaches every domain.
+set cclk_scan_in [get_ports {scan_en scan_in[0] scan_in[5] scan_in[10] scan_in[15] scan_in[20] scan_in[21]}]
+set cclk_scan_out [get_ports {scan_out[0] scan_out[5] scan_out[10] scan_out[15] scan_out[20] scan_out[21]}]
+set_input_delay {*}$cclk_mean -max 4000 $cclk_scan_in
+set_input_delay {*}$cclk_mean -min 0 $cclk_scan_in
+set_output_delay {*}$cclk_mean -max 4000 $cclk_scan_out
+set_output_delay {*}$cclk_mean -min 0 $cclk_scan_out
+foreach channel {0 1 2 3} {
+  set dclk_mean [at_mean_arrival dclk$channel]
+  set scan_in_names {}
+  set scan_out_names {}
+  foreach chain {1 2 3 4} {
+    lappend scan_in_names "scan_in\[[expr {5 * $channel + $chain}]\]"
+    lappend scan_out_names "scan_out\[[expr {5 * $channel + $chain}]\]"
+  }
+  set dclk_scan_in [get_ports $scan_in_names]
+  set dclk_scan_out [get_ports $scan_out_names]
+  set_input_delay {*}$dclk_mean -max 4000 $dclk_scan_in
+  set_input_delay {*}$dclk_mean -min 0 $dclk_scan_in
+  set_output_delay {*}$dclk_mean -max 4000 $dclk_scan_out
+  set_output_delay {*}$dclk_mean -min 0 $dclk_scan_out
+  set_input_delay {*}$dclk_mean -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$dclk_mean -min 0 -add_delay [get_ports scan_en]
+}
+
+# reset inputs
+# Each reset port is asynchronous. At the top, cclk_rst_n enters cclk through a two-flop synchronizer,
+# and each channel interface synchronizes its dclkN_rst_n into cclk, so that a packet to a channel in
+# reset can be refused. These paths to the first stages are bounded to one period and get no hold check.
+set reset_ports [get_ports {cclk_rst_n dclk0_rst_n dclk1_rst_n dclk2_rst_n dclk3_rst_n}]
+set reset_stages [get_pins {u_reset_sync.stage1*/D u_chif*.u_reset_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to $reset_stages
+set_false_path -hold -from $reset_ports -to $reset_stages
+
+# Each partition synchronizes both resets inside, so their paths to its reset pins are bounded alike.
+set partition_resets [get_pins {u_ch*/cclk_rst_n u_ch*/dclk_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -to $partition_resets
+set_false_path -hold -to $partition_resets

@@ -1,0 +1,68 @@
+# dac_backend layout settings
+
+export DESIGN_NAME = dac_backend
+export DESIGN_NICKNAME = dac_backend
+export PLATFORM = asap7
+export LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+export PARTITION_VIEWS = $(PROJECT_DIR)/build/dac_channel/views
+
+# netlist and constraints
+export VERILOG_FILES = $(PROJECT_DIR)/build/dac_backend/synth/dac_backend.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/dac_backend.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# libraries: RVT first (taps, ties, hold buffers), LVT and SLVT for repair
+# The SRAMs have a typical view only, which stands in at both corners. The partitions come with a
+# view for each corner.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/dac_channel_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/dac_channel_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PARTITION_VIEWS)/dac_channel.lef
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
+
+# barred cells
+# The platform sets its own list, so this one is an override. DFFHQx4 and DFFLQx4 have no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+
+# floorplan
+# Four partitions of 134.784 x 78.3 um in a row on the south core edge, 8.208 um apart, under a north
+# band of 94.5 um. With the partition and SRAM footprints counted as macros, about 50,700 um2 of cells
+# and macros fill 52% of the 97,400 um2 core.
+export DIE_AREA = 0 0 581.04 174.96
+export CORE_AREA = 8.64 1.08 572.4 173.88
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export REMOVE_ABC_BUFFERS = 0
+# Rows stop 4.32 um from every macro, which also removes the rows of the 8.2 um channels between
+# partitions: the channels carry wires only, and rows there would be too short for taps.
+export MACRO_ROWS_HALO_X = 4.32
+export MACRO_ROWS_HALO_Y = 1.08
+
+# macros, pins, blockages and scan
+# Macros and pins are placed by script while the floorplan is made; the flow then skips its own pin placer.
+export FOOTPRINT_TCL = $(LEVEL_DIR)/footprint.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/routing_blockages.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/after_global_place.tcl
+
+# placement
+# Ports are buffered by script after global placement, so that the DAC side keeps its straight wires
+# to the partitions; buffers put in before it would be taken out again by the placer's own clean-up.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree and repair
+# Port budgets follow the tree, so timing repair runs only after the SDC is read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100

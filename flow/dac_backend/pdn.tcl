@@ -1,0 +1,44 @@
+# dac_backend power grid
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps of the north band, with the supply pins on M9
+# The M5 and M6 straps stop at the partitions, whose own grid fills M1 to M6.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+
+# M7 straps over the whole die, a pair every 10.8 um
+# M6 and M8 both run east to west, so M8 reaches the partitions' M6 pins and the band's M6 straps
+# only through M7. The pair takes about 11% of the M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+
+# M8 and M9 mesh
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# vias
+# pdngen's default via arrays between M6 and M7 stand closer than V6 spacing allows, and those between
+# M8 and M9 break the wire rules, so both get a cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: their M6 supply pins meet the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dac_channel}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: an M5 grid crosses their M4 supply pins and meets the band's M6 straps
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo 1.0
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

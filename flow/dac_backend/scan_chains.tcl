@@ -1,0 +1,16 @@
+# dac_backend scan chains
+
+source $::env(PROJECT_DIR)/flow/common/scan.tcl
+
+# stitch by location after global placement
+# The top's own registers are all on cclk and form two chains; the partitions' chains pass through
+# their own scan ports.
+stitch_chains {
+  cclk {scan_in[20] scan_in[21]} {scan_out[20] scan_out[21]}
+}
+
+# buffer scan_en, 24 loads a buffer
+buffer_scan_enable 24
+
+# join the new buffers to the supplies
+global_connect

@@ -1,0 +1,55 @@
+# dac_channel layout settings
+
+export DESIGN_NAME = dac_channel
+export DESIGN_NICKNAME = dac_channel
+export PLATFORM = asap7
+export LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+# netlist and constraints
+# The netlist comes from synthesis; the flow starts from its copy in the results folder.
+export VERILOG_FILES = $(PROJECT_DIR)/build/dac_channel/synth/dac_channel.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/dac_channel.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# libraries: RVT first (taps, ties, hold buffers), LVT and SLVT for repair
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
+
+# barred cells
+# The platform sets its own list, so this one is an override. DFFHQx4 and DFFLQx4 have no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+
+# floorplan
+# Sized from the placement at NUM_ACC = 32: about 5,470 um2 of cells with scan and taps, which the tree
+# and hold repair take to about 5,900 um2, or 58% of this core. The width is a multiple of 0.432 um,
+# the common step of the sites and the M3 and M5 tracks, so the top keeps its pins on track.
+export DIE_AREA = 0 0 134.784 78.3
+export CORE_AREA = 1.08 1.08 133.704 77.22
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export REMOVE_ABC_BUFFERS = 0
+
+# pins, regions and scan
+# Pins are placed by script while the floorplan is made; the flow then skips its own pin placer.
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_chains.tcl
+
+# placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree and repair
+# Port budgets follow the tree, so timing repair runs only after the SDC is read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100

@@ -1,0 +1,16 @@
+# dac_channel scan chains
+
+source $::env(PROJECT_DIR)/flow/common/scan.tcl
+
+# stitch by location after global placement
+# One chain holds the cclk write side and four share the dclk domain; no chain crosses a domain.
+stitch_chains {
+  cclk {scan_in[0]} {scan_out[0]}
+  dclk {scan_in[1] scan_in[2] scan_in[3] scan_in[4]} {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}
+}
+
+# buffer scan_en, 24 loads a buffer
+buffer_scan_enable 24
+
+# join the new buffers to the supplies
+global_connect
