@@ -8,6 +8,12 @@ synth = "build/dac_backend/synth/dac_backend.v"
 def = "build/dac_backend/final/dac_backend.def"
 gds = "build/dac_backend/final/dac_backend.gds"
 
+# The packet lane's ready, a registered output beside the status lane, with the status lane's budget
+[[timing.port]]
+name = ["pkt_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dac_backend.func.sdc"]

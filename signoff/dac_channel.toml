@@ -8,6 +8,52 @@ synth = "build/dac_channel/synth/dac_channel.v"
 def = "build/dac_channel/final/dac_channel.def"
 gds = "build/dac_channel/final/dac_channel.gds"
 
+# Boundary budgets of the partition, the project's own split of a cycle between the top and the partition.
+# The top's boundary registers sit at the partition's north edge, so samples get 600 ps inside; the command
+# handshake logic needs more room than the short wires to the top's channel interface.
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["cmd_valid", "cmd_data", "rsp_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["cmd_ready", "rsp_valid", "rsp_data"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+# DAC core side, the top's budgets counted from the dclk pin at this level too
+[[timing.port]]
+name = ["dac_data"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["dac_trim", "obs_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["obs_data", "dac_sysref"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# scan ports in both modes, every other port in shift, against the 100 MHz scan clock
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dac_channel.func.sdc"]

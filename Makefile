@@ -1,0 +1,54 @@
+# dac_backend: build, layout and sign-off
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+LEVELS := dac_channel dac_backend
+BUILD := build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: all test bench mutants early vectors model-test check-floorplan signoff views clean
+all: test
+
+# tool-specific rules: synthesis, layout stages, equivalence, simulator runs
+include tools/tools.mk
+
+# regenerate the bench vectors from the reference model
+vectors:
+	$(PYTHON) -m model.gen_vectors
+
+model-test:
+	$(PYTHON) -m model.test_model
+
+# bench on the RTL at both levels (the partition is tested where it stands, in the top's bench)
+bench:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench; \
+	done
+
+mutants:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out $(BUILD)/signoff/$$level.mutants; \
+	done
+
+# constraints and taps before routing: the partition on its placed DEF, the top on its netlist
+early: $(BUILD)/dac_channel/place/dac_channel.def $(BUILD)/dac_backend/synth/dac_backend.v
+	$(SIGNOFF) run signoff/dac_channel.toml --early $(BUILD)/dac_channel/place/dac_channel.def --out $(BUILD)/signoff/dac_channel.early
+	$(SIGNOFF) run signoff/dac_backend.toml --early $(BUILD)/dac_backend/synth/dac_backend.v --out $(BUILD)/signoff/dac_backend.early
+
+# floorplan and scan targets of the placed partition and the flow's settings
+# The check runs once more on a bad setting, which it must refuse.
+FLOORPLAN_LEFS = $(filter %_R_1x_220121a.lef %_L_1x_220121a.lef %_SL_1x_220121a.lef,$(CELL_LEFS))
+check-floorplan: $(BUILD)/dac_channel/place/dac_channel.def
+	$(PYTHON) scripts/check_floorplan.py --level dac_channel --def $< --config flow/dac_channel/config.mk --lef $(FLOORPLAN_LEFS)
+	@echo "check-floorplan: the same check on a bad setting must fail"
+	if $(PYTHON) scripts/check_floorplan.py --level dac_channel --def $< --config tests/cases/dac_channel_bad_layers.mk \
+	  --lef $(FLOORPLAN_LEFS) > $(BUILD)/dac_channel/place/check_bad.log; then \
+	  echo "check-floorplan: the bad setting passed" >&2; exit 1; fi
+	grep -q "FAIL MAX_ROUTING_LAYER is M7" $(BUILD)/dac_channel/place/check_bad.log
+	@echo "check-floorplan: the bad setting was refused"
+
+# the landing test: what CI runs
+test: model-test bench place-dac_channel equiv-dac_channel synth-dac_backend early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/*
