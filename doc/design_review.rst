@@ -4,8 +4,9 @@ dac_backend design review
 
 The plan of ``dac_backend`` was reviewed before any design work, from the requirements and the plan alone, by
 working concrete cases through it. Rows R1 to R14 are the faults found then, and rows S1 to S5 the cases found in a
-second reading of the fixed plan. Each row gives the case in which the plan as first written fails, its severity,
-the fix that the specification now holds, and the testbench run (test=NAME) or flow run that covers it. Every
+second reading of the fixed plan. Rows C1 to C3 are faults found later, by the reference model, by trial synthesis
+and in the RTL, whose fixes changed the architecture. Each row gives the failing case, its severity, the fix that
+the specification now holds, and the testbench run (test=NAME), model check or flow run that covers it. Every
 finding was accepted and fixed.
 
 .. list-table::
@@ -29,8 +30,8 @@ finding was accepted and fixed.
      - The phase p was chosen per window, but nothing told the receiver. With the receiver at phase 0 in a p = 1
        window the residual becomes x[0] - x[1] and the trims run away.
      - high
-     - ``obs_phase[1:0]`` output, changed only at a window boundary, and a guard of at least the loop delay of
-       the phase select.
+     - ``obs_phase[1:0]`` output, changed only after a valid window. The guard covers the receiver's phase delay
+       plus one cycle, and at least the 4 cycles by which the replica takes the phase early.
      - test=learn, whose receiver applies ``obs_phase`` 2 cycles late
    * - R3
      - At W = 256, NUM_ACC = 64 and one sweep per update, dump merges and update read-modify-writes each take 512
@@ -57,15 +58,16 @@ finding was accepted and fixed.
        sees 3 entries and reruns old trim steps in all four channels. A dclk reset in mid-dump makes the top merge
        11 stale words, and ``cmd_ready`` can be high for a cycle while the dclk side is still in reset.
      - high
-     - Each crossing FIFO reset as one unit, ready and valid only after both sides see the release, words in
-       flight dropped, dump words carrying their window number and pair.
+     - Each crossing FIFO reset as one unit, every partition unit taking the combined reset of both domains.
+       Ready and valid only after both sides see the release, words in flight dropped, dump words carrying their
+       window number and pair.
      - test=reset_cclk, test=reset_dclk
    * - R7
      - A second sysref 13 cycles after the first, seen by one domain only, moves the latency anywhere from 6 to
        12 cycles. At a distance of 4 mod 8 the read side reads the entry being written.
      - high
      - Align on the first sysref after a reset or an arm. A later sysref off a multiple of 8 sets a sticky error
-       and moves nothing. The read side checks the sysref mark at count 0.
+       and moves nothing. The read side aligns only on a marked entry 0 (slips after that in C3).
      - test=sysref, at distances 16 and 13, to all domains, to the ingress only and to one channel after its reset
    * - R8
      - Scan flops have no reset pin, and the gate enables reset to 0, so gated registers are never clocked during
@@ -73,13 +75,15 @@ finding was accepted and fixed.
      - high
      - Each gate's enable register loads the enable or the synchronized reset. Minimum reset of 8 cycles. Trim
        codes reset to 32. The cleared flags clear the store.
-     - test=reset_x, and test=reset_cclk with a reset during an update and no trim step before a full sweep
+     - four-state reset simulation, and test=reset_cclk with a reset during an update and no trim step before a
+       full sweep
    * - R9
      - A cclk reset with learning on lets a window of idle port output against a stale reference be dumped and
        merged. Learning turned off at dump word 20 leaves words in the response FIFO and blocks readback.
      - medium
-     - Window validity rule. Learning off at the boundary after the dump drains. Dump words dropped while the
-       engine is off.
+     - Window validity rule, which also needs the previous dump drained. Turning learning off invalidates the
+       window in progress and stops the bank at its end or once the dump has drained. Dump words dropped while
+       the engine is off.
      - test=reset_cclk, and test=packets with learning turned off at word 20 and a read answered within 200 cycles
    * - R10
      - The top has no dclk register, so its dclk budgets counted from the port while the partition's counted from
@@ -118,7 +122,8 @@ finding was accepted and fixed.
        accumulators idle. A one-cycle 24-bit accumulator takes 200 to 290 instances, not 172, so the partition
        lands at 27,000 to 33,000 instances at N = 64.
      - medium
-     - Pairs rotate, window w learning pairs (base + k) mod 64. NUM_ACC chosen from a placed estimate.
+     - NUM_ACC limited to 32 and 64 and chosen by trial synthesis. The rotation first chosen gave way to the
+       side-aware mapping of C2.
      - trial synthesis at N = 32 and 64, and test=learn printing the windows per sweep
    * - S1
      - All pairs matched at code 32 with g = 0 and a receiver gain 3% high. The residual is 0.03 ref and
@@ -134,15 +139,17 @@ finding was accepted and fixed.
        release reaches the sides at different times too, and a read side that alone catches a sysref plays stale
        entries.
      - high
-     - After an arm or a reset the port stays idle until the read side finds the mark at count 0, and the read
-       side re-arms itself when the mark is missing. STATUS shows when both sides are waiting.
+     - After an arm or a reset the port stays idle until the read side finds the mark in entry 0 with the write
+       side seen aligned, and the read side re-arms itself when the mark is missing. STATUS shows when both sides
+       are waiting.
      - test=sysref, test=reset_cclk, test=reset_dclk
    * - S3
      - At NUM_ACC = 32 the even windows learn pairs 0 to 31 and the odd ones 32 to 63. With the phase taken as w
        mod 4, pairs 0 to 31 see only phases 0 and 2, and 128 of the 256 store words never fill.
      - medium
-     - Each phase kept for 64/gcd(64, NUM_ACC) windows, and a sweep is the four phases taken so.
-     - test=learn, at NUM_ACC = 64 and 32, checking that every store word's count rises in every sweep
+     - Side-aware mapping (C2). A sweep is four windows with the phase equal to the window, and each pair's
+       own-parity words all fill in every sweep.
+     - test=learn, and the reference model's self-test of the mapping at 32 and 64
    * - S4
      - The packet lane could not refuse a transfer. A write for channel 0 while its dclk domain is in reset is
        lost or holds up the packets for channel 1 behind it, and back-to-back reads can overflow the answers.
@@ -158,3 +165,27 @@ finding was accepted and fixed.
      - Each word's cleared flag set in the cycle that the update reads it, whatever the threshold result. The
        port order is stated.
      - test=store_collision, with a merge between the four reads of one pair
+   * - C1
+     - The reference model's learning run with the plain switching sign as the regressor. Neighbouring
+       thermometer cells' signs correlate as about 1 - ``|i - j|``/16, so one cell's skew shows in its
+       neighbours' sums, and about 60 of the 64 pairs stepped in every update without settling.
+     - high
+     - Edge sign: a thermometer pair counts only at its cell's two edge levels, the binary pairs only at levels
+       15 and 16. Example settings S = 6 and T = 1 at W = 256.
+     - test=learn, and the reference model's self-test, which shows the plain sign failing
+   * - C2
+     - Trial synthesis gave the partition 40,114 cells at NUM_ACC = 64, 42,957 with the edge sign, against the
+       26,000-instance estimate. At 32 the rotation handed each accumulator a pair of the idle side in half of
+       its windows, so a pair learned half as fast as at 64.
+     - medium
+     - NUM_ACC = 32 (32,176 cells) with a side-aware mapping, pair 2k + side, so every accumulator serves the
+       active side and learning is as fast as at 64. Only 32 and 64 are accepted.
+     - trial synthesis at 32 and 64, and test=learn
+   * - C3
+     - The read side's slip check looked for a mark at any count but 0. Marks go only into entry 0, and entry c
+       is read at count c, so the check could never fire. A slip of 4 cycles between the sides moved the latency
+       with no error.
+     - high
+     - A lap bit in every entry, flipped by the write side once per pass and checked on every read while
+       aligned. A mismatch sets ``mark_error`` and sends the read side back to waiting.
+     - no run yet. A directed slip of 3 and 4 cycles is needed in test=sysref

@@ -207,7 +207,7 @@ whole hierarchy.
      - out
      - cclk
      - north
-     - command FIFO has room and is out of reset
+     - command FIFO has room and both of its sides are out of reset
    * - ``rsp_valid``
      - 1
      - out
@@ -296,8 +296,9 @@ Latency
 
 Let e0 be the cclk edge that captures ``ing_sysref`` together with the word presented at it, and d0 the dclkN edge
 that captures ``dacN_sysref``. Once channel N is aligned, the word captured at cclk edge e0 + n leaves the DAC
-port register at dclkN edge d0 + n + 9, in every channel. The captures of one sysref event must lie within 3 cycles
-of each other.
+port register at dclkN edge d0 + n + 9, in every channel. The channel aligns when d0 comes from 1 cycle before to
+3 cycles after e0. At 2 cycles before it may align or stay waiting, and further out it stays waiting with the idle
+code at the port.
 
 DAC port
 ========
@@ -362,15 +363,17 @@ The 64 learned pairs are numbered k = 0 to 63.
 ``dac_trim[6k+5:6k]`` is min(code_k + dither_k, 63), registered in every dclk cycle. The dither bit dither_k is bit
 k of a 64-bit Fibonacci LFSR (x^64 + x^63 + x^61 + x^60 + 1), ANDed with the dither enable (CTRL bit 2). The LFSR
 shifts left by one in every dclk cycle, and its new bit 0 is the XOR of bits 63, 62, 60 and 59. It holds the seed
-64'h1 during a dclk reset, so the trim port shows the states in order from the seed after the release. During a
-dclk reset every field is 32.
+64'h1 during a reset of either domain, so the trim port shows the states in order from the seed after the
+release. From at most 8 dclk cycles after either reset port falls until that reset ends, every field is 32, and
+the codes stay at 32 after the release until a command changes them.
 
 Observation port
 ================
 
 ``obs_data[11:0]`` is the sample at position p of the observed word and ``obs_data[23:12]`` the sample at position
 p + 4, where p is the value of ``obs_phase`` that the receiver last applied. Both are offset binary.
-``obs_phase`` is registered. It changes only at a window boundary and is 0 during and after a dclk reset.
+``obs_phase`` is registered. It changes only at the end of a valid window, to the next window's phase (0 to 3 in
+turn), and is 0 during and after a reset of either domain.
 
 The loop through the DAC core and receiver is described by M cycles and jd samples. The sample at position q of the
 ``obs_data`` word captured at dclk edge u is the DAC sample with absolute index 8(u - M) + q - jd, where the port
@@ -380,7 +383,8 @@ Packet lane
 ===========
 
 A packet is one 32-bit word on ``pkt_data``, transferred with ``pkt_valid`` and ``pkt_ready``. ``pkt_ready`` is a
-registered output. It is low during the cclk reset and while the 4-entry request queue is full.
+registered output. It is low during the cclk reset and while the 4-entry request queue is full. A no-operation
+packet is taken and dropped without entering the queue.
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +405,32 @@ registered output. It is low during the cclk reset and while the 4-entry request
    * - [19:16]
      - 0
    * - [15:0]
-     - data. For a store read, data[7:0] is the store address, pair x 4 + phase, and bit 27 is ignored
+     - data. For a store read, data[7:0] is the store address, pair x 4 + phase, and data[15:8] and bit 27 are
+       ignored
 
-A write or read with bit 27 set to a channel whose dclk domain is in reset is rejected at once with a reject word on
-the status lane. It does not wait, and it blocks no other channel. Every other packet is carried out. A read is
-answered within 200 cclk cycles of its transfer unless a reset intervenes.
+The top takes requests from the queue in order. A write or read with bit 27 set that reaches the head of the
+queue while the top sees channel N's dclk domain in reset is rejected at once with a reject word on the status
+lane. It does not wait, and it blocks no other channel. Every other packet is carried out. A request leaves the
+queue when its resource is free, and the requests behind it wait until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Request
+     - Leaves the queue when
+   * - partition write or read
+     - the top's command slot for the channel is free (the previous command of the slot has been taken by the
+       channel's interface)
+   * - top register write
+     - at once, or for DELAY when the channel's command slot is free for the restart
+   * - top register read, reject
+     - the top's own answer slot is free (its previous word has gone out on the status lane)
+   * - store read
+     - the channel's store read slot is free. Store reads of one channel are answered one at a time
+
+A read that meets no other outstanding request is answered within 200 cclk cycles of its transfer unless a reset
+intervenes. A request behind others waits in addition for them to leave the queue.
 
 Top registers
 =============
@@ -424,7 +449,7 @@ Each channel has its own set, selected by the packet's channel field.
      - DELAY
      - rw
      - [5:0] D, reset 3. Values 0 to 2 act as 3, and a read returns the value written. A write also sends a
-       restart to the partition
+       restart to the partition, unless the top sees the channel in dclk reset
    * - 1
      - LEARN
      - rw
@@ -454,7 +479,10 @@ Status lane
 ===========
 
 ``sts_data`` carries one word in each cycle in which ``sts_valid`` is high. The lane has no back-pressure, and the
-top bounds its own answers through the request queue.
+top bounds its own answers through the request queue. Nine sources share the lane: the top's own answer slot
+(top register answers and rejects), the partition answers of each channel and the store answers of each channel.
+They are granted in turn, the next grant going to the first waiting source after the last one granted, and a store
+answer keeps the lane for its four parts. A word is sent in the cycle after its grant.
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +507,11 @@ Partition commands
 ==================
 
 The top sends commands on ``cmd_data`` with ``cmd_valid`` and ``cmd_ready``. ``cmd_ready`` is low while the
-8-entry command FIFO is full or either of its sides is in reset. Commands are carried out in the order of their
-transfer, one per dclk cycle at most.
+8-entry command FIFO is full, while either of its sides is in reset, and after a reset until the dclk side has been
+seen out of it. Commands are carried out in the order of their transfer, one per dclk cycle at most. A read takes
+its value 6 dclk cycles after it is carried out, when every earlier command has taken effect, and the commands
+behind it wait until then. A read also waits while the previous answer has not yet entered the response FIFO. An
+update end waits until no trim command has been carried out in the two cycles before it.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +524,7 @@ transfer, one per dclk cycle at most.
    * - [27:24]
      - register
    * - [23:22]
-     - 0
+     - reserved, sent as 0 and ignored
    * - [21:16]
      - pair
    * - [15:0]
@@ -539,7 +570,8 @@ Partition registers
    * - 0
      - CTRL
      - rw
-     - [0] learning enable, [1] gain and offset loop enable, [2] dither enable. Reset 0
+     - [0] learning enable, [1] gain and offset loop enable, [2] dither enable. Reset 0. A read returns the bits
+       last written
    * - 1
      - WINDOW
      - rw
@@ -568,11 +600,12 @@ Partition registers
    * - 7
      - WINDOWS
      - r
-     - [15:0] valid windows since the dclk reset, wrapping
+     - [15:0] valid windows since the last reset of either domain, wrapping. Reset 0
    * - 8
      - ABS_SUM
      - r
-     - bits 22 to 7 of the sum of ``|r|`` of the last window that ended, saturating
+     - bits 22 to 7 of the sum of ``|r|`` over the accumulating cycles of the last window that ended, valid or
+       not, or all ones if the sum reached 2^23. Reset 0
    * - 10
      - TRIM
      - rw
@@ -586,14 +619,20 @@ Partition registers
      - w
      - any write restarts the current window, which is then invalid
 
-WINDOW and GUARD take effect at the next window. A write of CTRL bit 0 takes effect at the next window boundary.
+WINDOW and GUARD take effect at the next window. Bits 1 and 2 of CTRL take effect at once. A write that turns bit
+0 on makes the window in progress invalid, and the next window can be valid. A write that turns it off makes the
+window in progress invalid, and learning stops at its end, or once the previous dump has drained if that is
+later. The
+gain and offset loops step only at the end of a valid window, so they run only while bit 0 is set.
 
 Responses
 =========
 
 The partition sends dump words and register answers on ``rsp_data`` with ``rsp_valid`` and ``rsp_ready``. The top
-holds ``rsp_ready`` high whenever it is out of cclk reset, so the response port never stalls. Bit 39 tells the two
-kinds apart.
+holds one response word at a time and passes it on by kind. ``rsp_ready`` is low during the cclk reset and while a
+word is held, so the top takes at most one word every two cclk cycles. A held register answer waits for the status
+lane and a held dump word for the learning engine's merge, which the engine takes at once while it is off. The
+response port never waits on the command port. Bit 39 tells the two kinds apart.
 
 .. list-table::
    :header-rows: 1
@@ -615,21 +654,24 @@ kinds apart.
      - sweep end (the window is the last of its sweep)
      - 0
    * - [28:24]
-     - window number mod 32, counting valid windows since the dclk reset
+     - window number mod 32, counting valid windows since the last reset of either domain
      - 0 in [28:20]
    * - [23:0]
      - accumulator value, signed
      - [19:16] register, [15:0] value
 
-A dump is NUM_ACC words of one valid window, in order of accumulator, at most one word every two dclk cycles. The
-top passes register answers to the status lane as kind 00 with bit 27 set, and gives dump words to the channel's
-learning engine.
+A dump is NUM_ACC words of one valid window, in order of accumulator k, at most one word every two dclk cycles.
+Accumulator k carries pair k at NUM_ACC = 64 and pair 2k + side at NUM_ACC = 32, where side is (phase - j) mod 2.
+The design is built at 32. A dump word and a register answer that are ready in the same cycle enter the response
+FIFO in that order. The top passes register answers to the status lane as kind 00 with bit 27 set, and gives dump
+words to the channel's learning engine.
 
 Alignment events
 ================
 
 Each side of a channel's sample FIFO is in reset, waiting or aligned. Count means the side's own cycle count from
-its alignment.
+its alignment. A transfer of ARM at edge a on ``cmd_data`` reaches the write side at edge a + 1. It reaches the
+read side when the partition carries the command out, some dclk cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -651,15 +693,16 @@ its alignment.
      - ``smp_sysref`` = 1 at any other count
      - ``wr_align_error`` is set, the word is written with mark = 0, nothing moves
    * - write side, any
-     - ARM accepted at ``cmd_data``
-     - the side waits and its sticky error is cleared. A sysref in the same cycle is ignored
+     - ARM reaches it
+     - the side waits and its sticky error is cleared. A sysref at the same edge is ignored
    * - read side in reset
      - ``dac_sysref`` = 1
      - ignored, and the port gives the idle code
    * - read side waiting
      - ``dac_sysref`` = 1 captured at edge d0
-     - the read register loads entry 0 at d0 + 6. With mark = 1 the side is aligned and data leaves the port from
-       d0 + 9. With mark = 0 it keeps waiting and the port stays idle
+     - the read register loads entry 0 at d0 + 6. With mark = 1, and the write side's aligned flag seen in dclk,
+       the side is aligned and data leaves the port from d0 + 9. Otherwise it keeps waiting and the port stays
+       idle
    * - read side aligned
      - ``dac_sysref`` = 1 a multiple of 8 cycles from the alignment
      - nothing changes
@@ -667,15 +710,21 @@ its alignment.
      - ``dac_sysref`` = 1 at any other cycle
      - ``rd_align_error`` is set, nothing moves
    * - read side aligned
-     - an entry with mark = 1 read at a count other than 0
-     - ``mark_error`` is set, the side waits again and the port gives the idle code
+     - a read whose entry's lap bit differs from the read side's pass count (a slip of 4 to 11 cycles with the read
+       side behind, or 5 to 12 with it ahead)
+     - ``mark_error`` is set, the side waits again and the port gives the idle code until a later ``dac_sysref``
+       aligns it
+   * - read side aligned
+     - the write side's aligned flag, seen in dclk, falls (write side armed or reset)
+     - the side waits again and the port gives the idle code. No error is set
    * - read side, any
      - ARM carried out
-     - the side waits, its sticky errors are cleared and the port gives the idle code. A sysref in the same cycle is
-       ignored
+     - the side waits, its sticky errors are cleared and the port gives the idle code. A sysref that reaches the
+       read logic in the same cycle is ignored
 
 The read register loads only while the write side's aligned flag, synchronized into dclk, is set. STATUS bit 0 is
-the read side's aligned state. Send a sysref only after STATUS bits 1 and 2 both show waiting.
+the read side's aligned state. Send a sysref only after STATUS bits 1 and 2 both show waiting. A slip smaller than
+the lap bit shows moves the latency without an error, and only the next sysref reports it as an alignment error.
 
 Where requests meet
 ===================
@@ -716,20 +765,24 @@ free.
    * - the trim codes
      - the steps of an update and its update end
      - the mean hold applies after every step of its update
+   * - a partition register
+     - a read and the commands around it
+     - the answer shows every earlier command's effect and no later one's
    * - ``cmd_ready`` low
      - commands from the packet decoder and the engine
-     - both wait at the top. Nothing is lost while the FIFO is only full
-   * - ``rsp_ready``
+     - both wait at the top. Nothing is lost while the FIFO is only full. A packet for that channel waiting at the
+       head of the request queue holds up the packets behind it
+   * - ``rsp_ready`` low
      - response words
-     - high whenever the top is out of cclk reset, so no response word waits
+     - they wait in the partition's response FIFO, and a dump goes on more slowly
    * - the response port
      - a dump word and a register answer ready together
-     - the order between them is free. The top separates them by bit 39
+     - the dump word enters the response FIFO first, the answer in a later cycle
    * - the status lane
      - register answers, store word parts and rejects
-     - one word per cycle. A store read's four parts are consecutive. Answers to requests of one kind for one
-       channel come in request order, and between any other requests the order is free. Match answers by kind,
-       channel, partition bit and register or address
+     - one word per cycle, the sources granted in turn. A store read's four parts are consecutive. Answers to
+       requests of one kind for one channel come in request order, and between any other requests the order is
+       free. Match answers by kind, channel, partition bit and register or address
    * - ``pkt_ready``
      - packets
      - low in cclk reset and while the 4-entry queue is full. A packet with ``pkt_valid`` high while
@@ -737,28 +790,37 @@ free.
    * - GAIN or OFFSET_O
      - a register write and a loop step in one cycle
      - the write wins, and the loop goes on from the written value
-   * - OFFSET_J, DELAY, RESTART
+   * - OFFSET_J, RESTART
      - a write during a window
-     - the window ends at once, invalid and not dumped, and the next window repeats its position in the sweep
-   * - THRESHOLD, SWEEPS, LEARN bit 1
+     - the window ends two cycles after the write is carried out, invalid and not dumped, and the next window
+       repeats its position in the sweep
+   * - DELAY
+     - a write during a window
+     - as for OFFSET_J. The new delay reaches the residual late in the next window's guard (specification,
+       section Windows and guard). While the top sees the channel in dclk reset no restart is sent
+   * - THRESHOLD, LEARN bit 1
      - a write while an update runs (TOP_STATUS bit 3)
-     - the pairs of that update may use either value. Write them only while no update runs
+     - the pairs whose totals are formed after the write use the new value. Write them only while no update runs
+   * - SWEEPS
+     - a write while an update runs
+     - the running update is not affected, and the next one starts on the new value
    * - LEARN bit 0
      - cleared while an update runs
      - the update finishes, and dump words from then on are dropped
-   * - a sticky status bit
-     - an error and a clear (ARM, or a write of 1) in one cycle
+   * - a sticky TOP_STATUS bit
+     - an error and a write of 1 in one cycle
      - the error stays set
-   * - the sample FIFO
+   * - a sticky STATUS bit, the sample FIFO
      - a sysref and the ARM of that side in one cycle
-     - the arm is carried out and the sysref is ignored
+     - the arm is carried out, the sysref is ignored and the bit is cleared
 
 Resets
 ======
 
 The table gives what the ports show during each reset and what happens to transfers in flight. What each reset
-leaves in the design is given in the specification, section Resets. Channels whose dclk domain is not reset are not
-affected by its reset.
+leaves in the design is given in the specification, section Resets. Inside a partition a reset of either domain
+resets both sides. Channels whose dclk domain is not reset are not affected by its reset. "The top sees the reset"
+means ``dclkN_rst_n`` after its two-flop synchronizer in cclk, which follows the port by two or three cclk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -778,15 +840,19 @@ affected by its reset.
      - low
    * - packets for partition N
      - not taken (``pkt_ready`` low)
-     - rejected with reason 1 while the top sees the reset
+     - rejected with reason 1 when they reach the head of the queue while the top sees the reset
      - not taken
-   * - packets for top registers and store reads
+   * - packets for top registers of channel N
      - not taken
-     - carried out
+     - carried out, and the registers keep their values through the reset
+     - not taken
+   * - store reads of channel N
+     - not taken
+     - carried out, answering zero while the store is cleared
      - not taken
    * - commands waiting at the top
      - lost with the top's reset
-     - a packet's command is rejected with reason 1, a learning command is dropped
+     - dropped without a reject word while the top sees the reset, from a packet or the learning engine
      - lost
    * - commands in the command FIFO
      - dropped in every channel
@@ -805,11 +871,11 @@ affected by its reset.
      - idle code in channel N until it is aligned again
      - idle code
    * - ``dacN_trim``
-     - unchanged (codes kept)
+     - 32 in every field of every channel
      - 32 in every field of channel N
      - 32
    * - ``obsN_phase``
-     - unchanged
+     - 0 in every channel
      - 0 in channel N
      - 0
    * - ``ing_data``, ``smp_*``
@@ -817,17 +883,19 @@ affected by its reset.
      - not written in channel N, sysref ignored
      - not written
    * - ``obsN_data``, ``dacN_sysref``
-     - nothing accumulated (the window is invalid), sysref ignored
+     - ignored in every channel
      - ignored in channel N
      - ignored
 
-A read whose command or answer is in flight at a reset gets no answer. A write in flight is lost. A write that was
-carried out just before a dclk reset is undone by the reset. The restart that a DELAY write sends is dropped while
-the channel is in dclk reset, because the reset already ends the window.
+A read whose command or answer is in flight at a reset gets no answer. A write in flight is lost. A write to a
+partition register that was carried out just before a reset of either domain is undone by the reset. The restart
+that a DELAY write sends is not sent while the top sees the channel in dclk reset, because the reset already ends
+the window. A dump word that the top already holds when a dclkN reset starts is merged into a store that the reset
+then clears.
 
 After the release, ``pkt_ready``, ``cmd_ready`` and ``rsp_valid`` rise only when every side behind them has seen
 the release, a few cycles after the reset port rises. An access in the first cycle after the release is taken at
 the first edge at which its ready is high, and exactly once. A packet for partition N held from the first cycle
-after ``dclkN_rst_n`` rises is either rejected, while the top still sees the reset through its synchronizer, or
-carried out once. Both outcomes are allowed, and no packet is both rejected and carried out. Each side of a sample
-FIFO waits for a sysref after the release (section Alignment events).
+after ``dclkN_rst_n`` rises is either rejected, while the top still sees the reset, or carried out once. Both
+outcomes are allowed, and no packet is both rejected and carried out. Each side of a sample FIFO waits for a sysref
+after the release (section Alignment events).

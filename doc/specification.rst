@@ -1,4 +1,4 @@
-.. |K| replace:: 4
+.. |K| replace:: 0
 
 =========================
 dac_backend specification
@@ -13,9 +13,9 @@ the reference delay memories, the long-term learning engines, the packet lanes a
 A partition turns each sample into 31 thermometer cells and a group of 7 binary cells and encodes them for
 return-to-zero quad switching, so every cell switches once in every sample whatever the data. The timing error
 of a cell then no longer depends on the code, and it can be trimmed out. The partition compares the
-observation receiver's samples with a delayed copy of the stream, correlates the residual with the switching
-sign of each of its 64 learned switch pairs, and dumps the result to the top. The top sums the dumps over many
-windows and steps each pair's delay trim by one code at a time.
+observation receiver's samples with a delayed copy of the stream and correlates the residual, in 32
+accumulators, with an edge sign of each of its 64 learned switch pairs. It dumps the result to the top, which
+sums the dumps over many windows and steps each pair's delay trim by one code at a time.
 
 This document gives the design and the reasons for its numbers. The ports, word formats and registers, and the
 outcome wherever two requests meet, are given in the interface specification.
@@ -103,8 +103,9 @@ port. The latency from ingress to the DAC port is exactly 9 cycles in every chan
 
 Each side of the FIFO counts its own cycles from one sysref event (section Alignment), so the count, and with it
 the latency, is the same in all four channels. The read register loads an entry four cycles after it was written,
-in the middle of the eight entries. The two captures of one sysref event may therefore lie up to 3 cycles apart in
-either direction before a read could overtake its write or find its entry already rewritten.
+in the middle of the eight entries. The entries alone would let the two captures of one sysref event lie 3 cycles
+apart in either direction. The read side also waits for the write side's aligned flag, which crosses into dclk
+through a two-flop synchronizer, so the dclk capture may come at most 1 cycle before the cclk capture.
 
 Reference path
 --------------
@@ -113,9 +114,9 @@ The reference runs beside the live stream. The ingress word is written with a ta
 two-port SRAMs in every cycle, read back D cycles later, registered, and sent to the partition on ``smp_ref``
 through the same FIFO. In the cycle in which ``smp_live`` carries the word captured at ingress edge n, ``smp_ref``
 carries the word captured at edge n - D. D is a top register with a range of 3 to 63. Each SRAM word carries four
-samples, an even parity bit for each sample and a tag that holds the write address. The read side checks the
-parities and the tag's address and sets sticky top status bits on a mismatch. The check starts 64 cycles after the
-cclk reset ends, when every entry has been written since the reset.
+samples, an even parity bit for each sample and a tag that holds the write address and the sysref flag. The top
+checks the parities and the tag on every read and sets sticky status bits on a mismatch. The check starts 64
+cycles after the cclk reset ends, when every entry has been written since the reset.
 
 Loop alignment
 --------------
@@ -124,21 +125,24 @@ The delay from the DAC port through the DAC core and the receiver back to the ob
 of samples, not of words. The interface specification describes it by M dclk cycles and jd samples. D moves the
 reference in whole words, so the partition also takes a sample offset j (0 to 7). It keeps the previous reference
 word and takes each observed position from the current or the previous word. A loop of M cycles and jd samples is
-matched exactly by D = M + K and j = jd, where K is the partition's loop constant. K is given in section Loop
-constant. You find D and j at bring-up as the setting with the smallest sum of ``|r|`` over a window.
+matched exactly by D = M + K and j = jd, where K is the partition's loop constant (section Loop constant). With
+D from 3 to 63, loops of 3 to 63 cycles can be matched. You find D and j at bring-up as the setting with the
+smallest sum of ``|r|`` over a window.
 
 Loop constant
 -------------
 
-The loop constant K is |K| cycles. It is fixed by the partition's pipelines, that is, by the depth of the port
-path and of the observation's capture and residual stages against the reference's path from the FIFO read
-register. A change of those pipelines changes K, and this section with it. With the testbench's loop of M = 4 and
-jd = 3, the learning runs use D = 4 + |K| and j = 3.
+The loop constant K is |K| cycles. The observation capture register loads on the same dclk edge as the DAC port
+register, and the reference reaches the residual's estimate stage at the same edge as the live word that left the
+FIFO with it reaches the DAC port. The two paths are thus equally deep, so D = M. A change of the port path, the
+observation capture or the residual stages changes K, and this section with it. With the testbench's loop of
+M = 4 and jd = 3, the learning runs use D = 4 and j = 3.
 
 Units
 =====
 
-The partition holds the units below. Flop and instance counts are estimates at NUM_ACC = 64.
+The partition holds the units below. Flop and instance counts are the first estimates, made at NUM_ACC = 64. The
+trial synthesis figures are given in section Sizing parameter NUM_ACC.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +153,7 @@ The partition holds the units below. Flop and instance counts are estimates at N
      - Flops
      - Instances
    * - ``ch_fifo``
-     - 8-entry FIFO of 193 bits (live word, reference word, sysref mark), write and read counts set by
+     - 8-entry FIFO of 194 bits (live word, reference word, sysref mark, lap bit), write and read counts set by
        alignment
      - 1,700
      - 4,500
@@ -158,16 +162,17 @@ The partition holds the units below. Flop and instance counts are estimates at N
      - 1,500
      - 3,500
    * - ``ch_replica``
-     - the same remap of the two reference samples at the observed positions, giving each pair's switching sign
+     - the two reference samples at the observed positions, and the edge sign of every pair for each of them
      - 400
      - 1,500
    * - ``ch_residual``
      - observation capture in the south port band, gain and offset applied to the reference, residual
-       registered and copied eight times, three side accumulators
+       registered, r_0, r_1, their sum and their difference copied eight times, three side accumulators, gain and
+       offset loops
      - 500
      - 2,200
    * - ``ch_corr``
-     - NUM_ACC 24-bit accumulators with a one-cycle update, snapshot bank and dump sequencer
+     - NUM_ACC 24-bit saturating accumulators with a one-cycle update, snapshot bank and dump sequencer
      - 3,100
      - 13,000
    * - ``ch_trim``
@@ -175,7 +180,8 @@ The partition holds the units below. Flop and instance counts are estimates at N
      - 900
      - 2,500
    * - ``ch_ctrl``
-     - command FIFO (cclk to dclk), response FIFO (dclk to cclk), registers, window timer and sequence, status
+     - reset synchronizers, command FIFO (cclk to dclk), response FIFO (dclk to cclk), registers, window timer and
+       sequence, status
      - 700
      - 1,800
 
@@ -203,7 +209,7 @@ The top holds the units below, with estimates for all four channels together.
      - 900
    * - ``top_learn`` (x4)
      - dump intake, read-modify-write of the 256x64 SRAM, cleared flags, sweep count, sign-sign update,
-       trim commands
+       trim commands, store read answers
      - 1,200
      - 6,000
    * - ``top_packet``
@@ -257,58 +263,46 @@ Sizing parameter NUM_ACC
 ========================
 
 NUM_ACC, a parameter of ``dac_channel``, sets the number of short-window accumulators. It moves the partition's
-size more than anything else. NUM_ACC is 64 at the trial, to be confirmed by trial synthesis. The design supports
-32 to 64.
+size more than anything else. The design is built at NUM_ACC = 32, the value of ``dac_pkg::NUM_ACC`` that the
+partition takes by default. Only 32 and 64 are accepted, and any other value stops elaboration.
 
-At 64 each learned pair has its own accumulator. Below 64 the pairs rotate, and every accumulator works in every
-window. Window w of a sweep has the phase p and the base pair below, and accumulator k learns pair
-(base + k) mod 64.
-
-.. code-block:: text
-
-   windows_per_phase = 64 / gcd(64, NUM_ACC)
-   p    = w / windows_per_phase                     (integer division)
-   base = ((w mod windows_per_phase) * NUM_ACC) mod 64
-
-Each phase is kept for 64/gcd(64, NUM_ACC) windows, which is the smallest number of windows that gives every pair
-the same share. A sweep is all four phases taken in this way, 4 x 64/gcd(64, NUM_ACC) valid windows. Over a sweep
-every pair is learned NUM_ACC/gcd(64, NUM_ACC) times at each phase. Keeping the phase fixed for these windows is
-needed, because a phase that changed with every window would lock to the rotation and leave half of the long-term
-words empty at NUM_ACC = 32.
+The value was chosen by trial synthesis of the partition at both sizes, at the slow corner with its registers
+kept.
 
 .. list-table::
    :header-rows: 1
+   :widths: 52 24 24
 
-   * - NUM_ACC
-     - Windows per phase
-     - Windows per sweep
-     - Times each pair is learned per phase and sweep
-   * - 64
-     - 1
-     - 4
-     - 1
-   * - 48
-     - 4
-     - 16
-     - 3
-   * - 40
-     - 8
-     - 32
-     - 5
-   * - 32
-     - 2
-     - 8
-     - 1
+   * - RTL
+     - Cells at 64
+     - Cells at 32
+   * - first RTL, plain switching sign
+     - 40,114
+     - 31,306
+   * - edge sign (section Correlation sign)
+     - 42,957
+     - 32,176
 
-Values that share few factors with 64 make the sweep long (33 gives 256 windows), so a value with a large common
-factor is preferred. Values above 64 are not supported. At 76 every binary pair would be learned separately, but
-76 pairs at four phases need 304 long-term words where the store has 256, so such a value needs a new store layout
-and a new review.
+Both sizes are above the estimate of 26,000 instances, and 32 is the nearer. These are synthesized cell counts.
+Placement adds taps, hold buffers and the clock tree, and the placed figures come from the flow.
 
-NUM_ACC is set once, from the first synthesis. The chosen value is the one whose placed estimate comes nearest
-26,000 instances. The placed estimate is the synthesized cell count plus the taps, hold buffers and clock tree
-that placement adds, because a synthesis count alone is well below what placement reports. Trial synthesis runs
-at NUM_ACC = 32 and 64 and compares cells and area.
+Both observed positions of a window have the parity of p - j (section Observation and residual), so only the 32
+pairs of that side can switch in a window. The mapping of accumulators to pairs uses this.
+
+.. code-block:: text
+
+   side    = (p - j) mod 2
+   pair(k) = k                  at NUM_ACC = 64
+   pair(k) = 2k + side          at NUM_ACC = 32
+
+A sweep is four valid windows, and window w of a sweep (0 to 3) has the phase p = w. Each pair therefore collects
+data in the two windows of every sweep whose side matches its own, at either size, and learning is equally fast
+at 32 and 64. At 64 the accumulators of the other side add nothing, and their dump words merge zeros. At 32 the
+128 store words whose phase does not match their pair's side are never merged and stay cleared.
+
+Values above 64 are not supported. At 76 every binary pair would be learned separately, but 76 pairs at four
+phases need 304 long-term words where the store has 256, so such a value needs a new store layout and a new
+review.
 
 Learning
 ========
@@ -317,16 +311,10 @@ Observation and residual
 ------------------------
 
 The observation port returns two samples per cycle, taken at positions p and p + 4 of the observed word. The
-partition drives the phase p (0 to 3) to the receiver on ``obs_phase``. The replica remap takes the two reference
-samples that match the observed positions and gives each pair's switching sign for them. For a sample at port
-position s with value x, pair k has the sign below.
-
-- If k and s differ in parity, the sign is 0 (A pairs fire in even samples, B pairs in odd ones).
-- Otherwise d is the cell's on bit (x[6], the largest binary cell, for pairs 62 and 63), and the sign is +1 when
-  d = 1 and -1 when d = 0.
-
-The two observed samples sit at port positions (p - j) mod 8 and (p + 4 - j) mod 8, which have the same parity.
-In one window only the pairs of that side collect nonzero terms, and the other side's accumulators stay at zero.
+partition drives the phase p (0 to 3) to the receiver on ``obs_phase``. The replica takes the two reference
+samples that match the observed positions, picking sample 8 + q - j of the previous and current reference words
+for position q. The two samples sit at port positions (p - j) mod 8 and (p + 4 - j) mod 8, which have the same
+parity.
 
 The residual of each of the two samples is the observation less the scaled reference, in signed sample units
 (x - 2048).
@@ -339,6 +327,29 @@ The residual of each of the two samples is the observation less the scaled refer
 
 The gain g is 8 bits signed with an LSB of 2^-10, so it covers -12.5% to +12.4%. The offset o is 8 bits signed in
 sample LSBs.
+
+Correlation sign
+----------------
+
+The correlation uses an edge sign of each pair, not the switching sign that the DAC port carries. For a reference
+sample at port position s with value x and thermometer level L = x[11:7], pair k has the sign below.
+
+- If k and s differ in parity, the sign is 0 (A pairs fire in even samples, B pairs in odd ones).
+- For a thermometer pair (k < 62, cell c = k >> 1) the sign is +1 when L = c + 1, that is, when c is the highest
+  cell on. It is -1 when L = c, when c is the lowest cell off, and 0 at any other level.
+- For the binary pairs 62 and 63 the sign is taken only when L is 15 or 16. It is then +1 when x[6] = 1 and -1
+  when x[6] = 0, and at any other level it is 0. The two middle levels give the binary group about the share of
+  samples that a thermometer pair gets.
+
+The plain switching sign (+1 for a cell on, -1 for a cell off) does not converge. Over a full-scale signal the
+switching signs of thermometer cells i and j correlate as about 1 - ``|i - j|``/16, so the error of one cell shows
+in its neighbours' sums too. In the reference model about 60 of the 64 pairs then stepped in every update without
+settling. The edge sign of cell c is nonzero only at the levels c and c + 1. At both of them every other cell has
+the same state, and the two levels are about equally likely, so the other cells' errors cancel in its sum.
+
+A pair can count at one observed position and not at the other. Its term in a cycle is therefore one of 0,
++-r_0, +-r_1, +-(r_0 + r_1) and +-(r_0 - r_1). The residual stage registers r_0, r_1, their sum and their
+difference in eight copies across the bank, and each accumulator only selects and negates one of them.
 
 Side accumulators and the gain and offset loops
 -----------------------------------------------
@@ -356,55 +367,69 @@ Three side accumulators run over the accumulating cycles of each window.
    * - ``sum_rs``
      - r_i times the sign of ref_i (+1 for ref_i >= 0, else -1), for both samples
    * - ``sum_abs``
-     - ``|r_0| + |r_1|``, saturating at 2^23 - 1
+     - ``|r_0| + |r_1|``
 
-At the end of every valid window, with the loops enabled, the offset steps by the sign of ``sum_r`` and the gain
-by the sign of ``sum_rs`` (no step on a zero sum), both saturating at -128 and 127. The residual is thus measured
+At the end of every valid window, with the loops enabled (CTRL bit 1), the offset steps by the sign of ``sum_r``
+and the gain by the sign of ``sum_rs`` (no step on a zero sum), both saturating at -128 and 127. Because only a
+valid window steps them, the loops run only while learning is on (CTRL bit 0). The residual is thus measured
 against the receiver's own gain and offset, so a receiver gain error or offset does not bias the pairs. Without
 the loops, a 1 LSB offset with a 1% gain error and no skew would put about 2,048 per window into an always-on
 cell's accumulator and about 13,300 into a mid-scale cell's, as a real skew would.
 
-``sum_abs`` is kept for the alignment search. It is reported at the end of every window, valid or not, as bits
-22 to 7 of the sum.
+``sum_abs`` is kept for the alignment search. It is taken at the end of every window, valid or not and with
+learning on or off, and reported as bits 22 to 7 of the sum, or all ones if the sum reaches 2^23.
 
 Correlation
 -----------
 
-In every accumulating cycle accumulator k adds ``r_0 * s(pair(k), pos_0) + r_1 * s(pair(k), pos_1)``, where s is
-the switching sign above. The accumulators are 24 bits signed and saturate. One cycle adds at most
-2 x 4,096 = 8,192 in magnitude, so a 1,024-cycle window reaches at most 2^23. Only that single positive value lies
-outside the 24-bit range, and it saturates to 2^23 - 1.
+In every accumulating cycle accumulator k adds ``r_0 * e(pair(k), pos_0) + r_1 * e(pair(k), pos_1)``, where e is
+the edge sign above and pair(k) is given in section Sizing parameter NUM_ACC. The accumulators are 24 bits signed
+and saturate. One cycle adds at most 2 x 4,096 = 8,192 in magnitude, so a 1,024-cycle window reaches at most
+2^23. Only that single positive value lies outside the 24-bit range, and it saturates to 2^23 - 1.
 
 Windows and guard
 -----------------
 
-A window lasts W cycles (256 to 1,024). Its first G cycles (the guard, 0 to 255) accumulate nothing. At the end of
-the window every accumulator is copied to the snapshot bank and cleared in the same cycle. The phase changes only
-at a window boundary, and ``obs_phase`` with it. The guard must be at least the loop delay of the phase select,
-that is, the number of cycles from a change of ``obs_phase`` at the port until the observation words at the
-accumulate stage are sampled at the new phase. It depends on the receiver, and the reset value of 16 covers the
-testbench's receiver with room to spare. The window timer runs from the dclk reset. A restart ends the current
-window at once without a dump and starts the next with the same w.
+A window lasts W cycles (256 to 1,024). Its first G cycles (the guard, 0 to 255) accumulate nothing, in the bank
+or in the side accumulators. At the end of the window every accumulator is copied to the snapshot bank and cleared
+in the same cycle. The window timer restarts when the reset of either domain ends. A restart (a write of OFFSET_J
+or RESTART, or of DELAY at the top) makes the second cycle after it is carried out the last of the current window.
+That window is not dumped, and the next window has the same w.
+
+The phase changes only after a valid window, and ``obs_phase`` with it, so the first window after a valid one
+always has a new phase. The guard must hide every cycle in which the residual stage still sees the old phase.
+
+- The replica takes the phase and j four cycles before the residual stage, so G must be at least 4.
+- If ``obs_phase`` changes at dclk edge E and the first observation word that the receiver samples at the new phase
+  is captured at edge E + R, that word reaches the residual stage at E + R + 1, so G must be at least R + 1.
+
+The testbench's receiver applies ``obs_phase`` two cycles late, so R = 3 and it needs G of at least 4. The reset
+value of 16 covers it with room to spare.
+
+A write of DELAY reaches the residual stage through the reference SRAMs and the sample FIFO, while its restart
+travels through the command FIFO. The new delay arrives up to 10 cycles after the start of the window that the
+restart begins. While learning is on, write DELAY only with G at 10 or more.
 
 Valid windows and the dump
 --------------------------
 
-A window is valid when all of the following held for its whole length:
+A window is valid when all of the following hold:
 
-- learning was on,
-- both clock domains were out of reset (the synchronized cclk reset included),
-- the read side of the sample FIFO was aligned,
-- D, j and the phase did not change (a write of D or j restarts the window).
+- learning was on for its whole length,
+- the read side of the sample FIFO was aligned for its whole length,
+- no restart came during it,
+- at its end the dump of the previous valid window has drained.
 
-The first window after a phase change is valid only if G is at least the loop delay of the phase select, which is
-yours to ensure.
+A reset of either domain restarts the window timer, so no window spans a reset. Only a valid window advances w.
+An invalid window is cleared and not dumped, and the next window repeats its w.
 
-Only a valid window advances w. An invalid window is cleared and not dumped, and the next window repeats its w.
 The snapshot of a valid window is sent on the response port as NUM_ACC words in order of k, at most one word every
-two dclk cycles. A dump of 64 words takes 128 cycles, half of the shortest window, so it always ends before the
-next window does. Each dump word carries its pair, phase, window number and a sweep end flag. Learning on and off
-take effect at a window boundary. When learning is turned off, the window in progress still ends, is dumped if
-valid, and learning stops once the dump has drained.
+two dclk cycles. A dump of 32 words thus takes at least 64 cycles, a quarter of the shortest window. Each dump
+word carries its pair, phase, window number and a sweep end flag.
+
+A write that turns CTRL bit 0 on starts the correlation bank at once, but the window in progress is invalid, so
+the first valid window is the next one to begin. A write that turns it off makes the window in progress invalid.
+The bank stops at the end of that window, or, if the previous dump has not yet drained then, once it has.
 
 Long-term store
 ---------------
@@ -413,19 +438,20 @@ Each channel's 256x64 SRAM holds one word for each learned pair and phase, at ad
 a 48-bit signed sum and a 16-bit window count that saturates. A window adds at most 2^23 in magnitude, so 65,535
 windows stay below 2^39 and the sum cannot wrap.
 
-Beside the SRAM sits a register of 256 cleared flags, all set by a cclk reset. A dump merge into a flagged word
-writes the window's value with a count of 1 and clears the flag. A merge into any other word adds the value and
-increments the count. A reset or an update thus clears the store without writing it. A packet store read of a
-flagged word answers zero.
+Beside the SRAM sits a register of 256 cleared flags. A cclk reset sets them all, and so does channel N's dclk
+reset while the top sees it. A dump merge into a flagged word writes the window's value with a count of 1 and
+clears the flag. A merge into any other word adds the value and increments the count. A reset or an update thus
+clears the store without writing it. A packet store read of a flagged word answers zero.
 
 Trim update
 -----------
 
 The engine counts sweeps from the dump words that carry both the sweep end and the last word flags. After S
-completed sweeps (SWEEPS, 1 to 15) it runs an update. It reads the four words of each pair in turn, pair 0 first,
-and sets each word's cleared flag in the same cycle as it reads it, whatever the threshold result. A merge that
-follows the read therefore starts a new sum, and a merge that comes before it is included. The pair's total is the
-sum of its four sums, with a flagged word counting zero.
+completed sweeps (SWEEPS, 0 acting as 1) it runs an update. It reads the four words of each pair in turn, pair 0
+first, and sets each word's cleared flag in the same cycle as it reads it, whatever the threshold result. A merge
+that follows the read therefore starts a new sum, and a merge that comes before it is included. The pair's total
+is the sum of its four sums, with a flagged word counting zero. At most four pairs are between their first read
+and their step command, so a slow command port slows the update and loses nothing.
 
 A pair steps by one code when ``|total| > T x 256``, where T is the THRESHOLD register. The step's direction follows
 the sign of the total and the channel's polarity bit.
@@ -438,11 +464,18 @@ the sign of the total and the channel's polarity bit.
 The polarity is needed because the way a late pair's correlation points depends on the DAC core's trim sense and
 on the receiver's sampling instant. With a pair error of e_k = skew_k + sense x (code_k - 32) and a correlation
 that has the sign of sigma x e_k, learning converges with polarity 0 when sense x sigma = +1 and with polarity 1
-when sense x sigma = -1. Section Bring-up gives the measurement. The engine sends each step as a trim command on
-the channel's command port, and after the last pair it sends an update end. The sweep count restarts when an
-update starts, and sweeps that end while it runs count toward the next update. While the engine is off it takes
-the channel's dump words and drops them, so the response port never stalls, and no update starts. An update that
-has started still finishes.
+when sense x sigma = -1. Section Bring-up gives the measurement.
+
+The engine sends each step as a trim command on the channel's command port, and after the last pair it sends an
+update end. The sweep count drops by S when an update starts, and sweeps that end while it runs count toward the
+next update. The count saturates at 15. While the engine is off it takes the channel's dump words and drops them,
+so the response port never waits on it, and no update starts. An update that has started still finishes. The
+sweep count and the store are kept while the engine is off, so an engine turned on again starts an update at
+once if S sweeps were counted before.
+
+In the reference model's learning scenario, at W = 256 and G = 16, a pair gains about 60 per LSB of error in every
+sweep. The specification's example settings are therefore S = 6 and T = 1, so that a pair steps when its total
+exceeds 256. That scenario converges with them in 3 updates.
 
 Mean hold of the trim codes
 ---------------------------
@@ -455,26 +488,27 @@ codes could drift together to 0 or 63. On every update end the partition therefo
 - If that sum is at most 32 x 31 = 992, every A code moves up by one, saturating at 63.
 - The B codes (odd k) are held in the same way.
 
-This keeps the mean of each side within one code of 32, and the difference between the sides with it. A delay that
-all pairs of one side share is therefore trimmed by one code at most. Trim updates should start only after g and o
-have settled (section Bring-up).
+The partition applies the update end only after every earlier trim command has reached the code sums. This keeps
+the mean of each side within one code of 32, and the difference between the sides with it. A delay that all pairs
+of one side share is therefore trimmed by one code at most. Trim updates should start only after g and o have
+settled (section Bring-up).
 
 Store port
 ----------
 
 The SRAM's single port is shared in a fixed order: a dump merge first, then a packet store read, then the update's
 reads. A merge reads in one cycle and writes the sum in the next, and no other access falls between the two. At
-the shortest window (256 cycles) and NUM_ACC = 64 with one sweep per update, a sweep of four windows takes 512 of
-1,024 cycles for merges and 256 for the update's reads. That leaves 25% for store reads, whose answers go to the
-status lane directly and never through the command port. A store read is answered within 200 cclk cycles.
+the shortest window (256 cycles) and NUM_ACC = 32, a sweep of four windows takes 256 of 1,024 cycles for merges.
+An update reads 256 words, which at S = 6 is about 4% of the port. Store reads take what is left, and their
+answers go to the status lane directly, never through the command port. A dump's merges can hold a store read
+back by about 2 x NUM_ACC cycles. The answer bounds are given in the interface specification.
 
 Convergence time
 ----------------
 
-An update moves a pair by one code at most, and updates come once every S sweeps. At NUM_ACC = 64, W = 256 and
-S = 1, a sweep takes about 1,024 cycles, so a pair that is 31 codes from its target needs about 32 us. At
-NUM_ACC = 32 the sweep is twice as long, and so is the time. A longer window or more sweeps per update scales it
-in proportion.
+An update moves a pair by one code at most, and updates come once every S sweeps. A sweep is four windows at
+either NUM_ACC. At W = 256 and S = 6 an update thus comes about every 6,100 cycles, and a pair that is 31 codes
+from its target needs about 190 us. A longer window or more sweeps per update scales it in proportion.
 
 Clocks, resets and modes
 ========================
@@ -515,42 +549,52 @@ reset must be held for at least 8 cycles of the slowest clock that it reaches. E
 loads its functional enable or the synchronized reset, so gated registers are clocked, and reset, while the reset
 is asserted.
 
-Each crossing FIFO (sample, command and response) is reset as one unit. A side stays in reset while its own
-synchronized reset or the other side's synchronized reset is asserted. Its ready and valid outputs toward the
-other domain rise only when both sides have seen the release. What each reset leaves in the design is given below.
+Inside a partition each domain combines its own synchronized reset with the other domain's, and every unit of
+that domain uses the combination. A reset of either domain therefore resets the whole partition, and each
+crossing FIFO (sample, command and response) is reset as one unit. The ready and valid outputs toward the other
+domain rise only when both sides have seen the release. What each reset leaves in the design is given below.
 What the ports show during a reset, and what happens to transfers in flight, is given in the interface
 specification, section Resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 19 27 27 27
 
    * - State
      - cclk reset alone
      - dclkN reset alone
      - both
-   * - top registers, engines
-     - reset values in all channels, engines off
-     - channel N's engine drops a running update, sends no further command for it, and restarts its sweep count
-     - reset values, engines off
+   * - top registers
+     - reset values in every channel
+     - kept
+     - reset values
+   * - learning engines
+     - off, a running update ends
+     - channel N's running update goes on, but the commands that it sends while the top sees the reset are
+       dropped and the words that it reads count zero, so it sends no further step. The sweep count restarts
+     - off, a running update ends
    * - long-term store
      - all cleared flags set
      - channel N's cleared flags all set
      - all cleared flags set
-   * - sample FIFO alignment
-     - lost in every channel, both sides wait for a sysref
-     - lost in channel N
-     - lost
-   * - partition registers, g and o
+   * - reference delay
+     - restarts, checks off for 64 cycles
      - kept
-     - reset values in channel N (g = o = 0)
+     - restarts, checks off for 64 cycles
+   * - partition registers, g and o
+     - reset values in every channel
+     - reset values in channel N
      - reset values
    * - trim codes
-     - kept
-     - 32 in channel N, dither seed reloaded
+     - 32 in every channel, dither sequence from its seed
+     - 32 in channel N, dither sequence from its seed
      - 32
+   * - sample FIFO alignment
+     - lost in every channel, both sides wait for a sysref
+     - lost in channel N, both sides wait for a sysref
+     - lost
    * - window in progress
-     - invalid in every channel, w kept
+     - invalid in every channel, w back to 0
      - invalid in channel N, w back to 0
      - invalid, w back to 0
    * - sticky alignment errors
@@ -562,8 +606,10 @@ specification, section Resets.
      - not affected
      - (all affected)
 
-A cclk reset alone keeps the learned trims, so the DAC resumes with them once the channel has been aligned again.
-A dclk reset alone clears channel N's store because the sums in it were measured with trim codes that the reset has
+A cclk reset alone thus discards the trims learned in all four channels, and every channel needs the whole
+bring-up again. A dclkN reset alone keeps the top registers, so channel N's D, engine settings and polarity
+remain, and you repeat only the partition's part of the bring-up (alignment, OFFSET_J, GUARD, the loops and CTRL).
+The reset clears channel N's store because the sums in it were measured with trim codes that the reset has
 discarded.
 
 Modes
@@ -581,10 +627,11 @@ All clock-domain crossings but one are inside the partition:
   set,
 - the command FIFO (cclk to dclk) and the response FIFO (dclk to cclk), each with Gray-coded pointers,
 - the write side's status bits, synchronized into dclk,
-- each side's synchronized reset into the other domain.
+- each port reset into both domains, and the dclk side's out-of-reset flag into cclk.
 
-At the top, ``top_chanif`` synchronizes each ``dclkN_rst_n`` into cclk to reject packets for a channel in reset.
-The reset ports are asynchronous inputs and reach only the first stages of their synchronizers.
+At the top, ``top_chanif`` synchronizes each ``dclkN_rst_n`` into cclk to reject packets for a channel in reset
+and to clear its store. The reset ports are asynchronous inputs and reach only the first stages of their
+synchronizers.
 
 Every crossing and every asynchronous input has a set_max_delay of one period (1.0 ns) with -ignore_clock_latency
 and a set_false_path -hold, each with its reason written beside it. The maximum delay bounds the data path alone,
@@ -599,23 +646,37 @@ the same edge, and ``smp_sysref`` travels with that word. ``dacN_sysref`` is cap
 in the south port band. A side aligns its count on the first sysref after its own reset ends, or after an arm
 (a write of ARM), and until then it waits.
 
-- The write side writes every word at its count mod 8. While waiting it writes mark = 0. The first word with
-  ``smp_sysref`` = 1 goes to entry 0 with mark = 1 and the count starts at 0. While aligned, a word with
-  ``smp_sysref`` = 1 at a count that is a multiple of 8 is written with mark = 1, and one at any other count sets
-  the sticky ``wr_align_error`` and moves nothing.
+- The write side writes every word at its count mod 8, with a mark bit and a lap bit. While waiting it writes
+  mark = 0. The first word with ``smp_sysref`` = 1 goes to entry 0 with mark = 1, and the count starts at 0.
+  While aligned, a word with ``smp_sysref`` = 1 at a count that is a multiple of 8 is written with mark = 1, and
+  one at any other count sets the sticky ``wr_align_error`` and moves nothing. The lap bit flips once in every
+  pass over the eight entries.
 - The read side gives the idle code at the DAC port while it waits. The captured ``dac_sysref`` sets its count so
-  that the read register loads entry 0 six cycles later. If that entry has mark = 1, the read side is aligned and
-  data flows from the DAC port three cycles after that. If not, it keeps waiting (it re-arms itself), and the port
-  stays idle. While aligned, a ``dac_sysref`` that is not a multiple of 8 cycles from the alignment sets the sticky
-  ``rd_align_error`` and moves nothing, and a read of an entry with mark = 1 at any count but 0 sets the sticky
-  ``mark_error`` and sends the read side back to waiting.
+  that the read register loads entry 0 six cycles later. If that entry has mark = 1 and the write side's aligned
+  flag has reached dclk, the read side is aligned and data leaves the DAC port three cycles later. If not, it
+  keeps waiting for the next ``dac_sysref`` (it re-arms itself), and the port stays idle. While aligned, a
+  ``dac_sysref`` that is not a multiple of 8 cycles from the alignment sets the sticky ``rd_align_error`` and
+  moves nothing.
+- While aligned, every read compares the entry's lap bit with the read side's own pass count. A mismatch sets the
+  sticky ``mark_error`` and sends the read side back to waiting, with the idle code at the port, until a later
+  ``dac_sysref`` aligns it again.
+
+Marks go only into entry 0, and the read side reads entry c at its count c, so after the alignment a mark cannot
+show a slip between the sides. The lap bit does. A slip of 4 to 11 cycles with the read side behind, or of 5 to 12
+cycles with it ahead, sets ``mark_error``. A smaller slip still reads written entries but moves the latency, and
+only the next sysref shows it, as an alignment error.
+
+The ``dacN_sysref`` capture may come from 1 cycle before to 3 cycles after the ``ing_sysref`` capture of the same
+event. At 2 cycles before, the read side aligns only if the write side's aligned flag crosses its synchronizer in
+the shortest time. Further out the read side does not align and the port stays idle, so the latency is never other
+than 9.
 
 Every later sysref must fall on a multiple of 8 cycles of the count. One that does not is reported and changes
-nothing, so the latency never moves. The mark check catches a slip of either side. A sysref that reached only one
-side, or reached the sides at different events, leaves the port idle instead of giving a latency other than 9.
-The arm reaches the write side when the command is accepted on the cclk side, and the read side later, when it
-executes. Both sides report their state in STATUS, and you send one sysref only after both report waiting. The
-exact outcomes are tabulated in the interface specification, section Alignment events.
+nothing, so the latency never moves. A sysref that reached only one side, or reached the sides at different events,
+leaves the port idle instead of giving a latency other than 9. The arm reaches the write side when the command is
+accepted on the cclk side, and the read side later, when it executes. Both sides report their state in STATUS, and
+you send one sysref only after both report waiting. The exact outcomes are tabulated in the interface
+specification, section Alignment events.
 
 Bring-up
 ========
@@ -624,20 +685,21 @@ Bring each channel up in the order below. The registers are described in the int
 
 1. Hold every reset for at least 8 cycles and release it. Read STATUS until bits 1 and 2 (write side and read side
    waiting) are both set.
-2. Send one sysref event to ``ing_sysref`` and every ``dacN_sysref``, with the captures of each channel within
-   3 cycles of each other. STATUS bit 0 then shows the channel aligned. If it stays clear, write ARM and start
-   again.
+2. Send one sysref event to ``ing_sysref`` and every ``dacN_sysref``, with the captures of each channel within the
+   range given in section Alignment. STATUS bit 0 then shows the channel aligned. If it stays clear, write ARM and
+   start again.
 3. Find D and j. With learning off and G at 16 or more, write each D from 3 to 63 and each j from 0 to 7, wait two
    windows after each write, and read ABS_SUM. The residual is smallest at the right alignment, D = M + K and
    j = jd.
-4. Set GUARD to at least the loop delay of the phase select.
+4. Set GUARD by the rule in section Windows and guard.
 5. Run the gain and offset loops alone. Set CTRL bits 0 and 1 (learning and loops) with the channel's engine off
    (LEARN bit 0 clear), so that the dump words are dropped and the trims stay at 32. Read GAIN and OFFSET_O until
    they change by no more than one code over eight windows.
 6. Find the polarity. Turn the engine on with THRESHOLD at 65,535, so that no pair steps, and SWEEPS at 4. Choose
-   a thermometer pair near mid-scale. After UPDATES increments, wait two sweeps and read the pair's four store
-   words, then write its trim 4 codes higher. After the next update, wait two sweeps and read the four words again.
-   If their sum rose, the polarity is 0. If it fell, the polarity is 1. Write the pair's code back.
+   a thermometer pair whose cell the signal's level often reaches. After UPDATES increments, wait two sweeps and
+   read the pair's four store words, then write its trim 4 codes higher. After the next update, wait two sweeps
+   and read the four words again. If their sum rose, the polarity is 0. If it fell, the polarity is 1. Write the
+   pair's code back.
 7. Set the polarity, a THRESHOLD above what noise alone gives over S sweeps, and SWEEPS. Learning then runs. Trim
    updates start only now, after g and o have settled, so that the gain loop cannot hide a common trim error.
 
@@ -788,7 +850,7 @@ gate's enable comes from a register next to the gate, so it meets setup against 
    * - correlation bank
      - partition
      - dclk
-     - learning enable or reset
+     - learning enable, dump in progress, window end or reset
      - 350 ps
      - 80 ps
    * - partition logic
@@ -824,7 +886,7 @@ gate's enable comes from a register next to the gate, so it meets setup against 
    * - learning engine
      - top
      - cclk
-     - engine enable, update running or reset
+     - engine enable, update running, merge pending, channel in dclk reset, or reset
      - 595 ps
      - 100 ps
    * - accumulator SRAMs
@@ -911,9 +973,10 @@ pair's switching sign.
    y(n) = (X(n) - 2048) + sigma * sum_k s_k(n) * e_k
    obs  = clamp(2048 + ((y * (1024 + gain_err)) >>> 10) + rx_offset, 0, 4095)
 
-The receiver takes M = 4, jd = 3 and a phase delay of 2 cycles unless a run says otherwise. Learning is taken to
-have converged when every code is within one code of 32 - sense x skew_k. This holds while the mean of skew_k over
-each side is within one code of zero, because of the mean hold.
+Here s_k is the switching sign at the DAC port, not the edge sign of the correlation. The receiver takes M = 4,
+jd = 3 and a phase delay of 2 cycles unless a run says otherwise, so the runs use D = 4 and j = 3. Learning is
+taken to have converged when every code is within one code of 32 - sense x skew_k. This holds while the mean of
+skew_k over each side is within one code of zero, because of the mean hold.
 
 .. list-table::
    :header-rows: 1
@@ -925,8 +988,8 @@ each side is within one code of zero, because of the mean hold.
      - sustained traffic in all channels, prints ``FIGURE samples_per_cycle``, ``FIGURE latency_cycles`` and
        ``FIGURE latency_spread_cycles``, and gives the activity for power
    * - ``learn``
-     - a modeled skew on some pairs is trimmed out, after the D and j search, and the run prints the windows per
-       sweep
+     - a modeled skew on some pairs is trimmed out after ABS_SUM has confirmed the alignment, and the run prints
+       ``FIGURE windows_per_sweep``
    * - ``learn_polarity``
      - the DAC model's trim sense each way, converging only with the matching polarity bit
    * - ``receiver_error``

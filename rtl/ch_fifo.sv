@@ -164,7 +164,7 @@ module ch_fifo
     end else begin
       rd_aligned <= rd_go_aligned | rd_stay_aligned;
       if (rd_go_aligned) begin
-        rd_lap <= 1'b0;
+        rd_lap <= entry_lap[rd_count];
       end else if (rd_aligned & (rd_count == 3'd0)) begin
         rd_lap <= ~rd_lap;
       end
