@@ -78,6 +78,13 @@ def check_side_means(records):
             assert abs(mean - CODE_MID) <= 1, f"update {record.update}: side {side} mean {mean:.3f}"
 
 
+def check_side_difference(codes, difference):
+    mean_a = sum(codes[0::2]) / 32
+    mean_b = sum(codes[1::2]) / 32
+    assert abs((mean_a - mean_b) - difference) <= 1, f"side difference {mean_a - mean_b:.2f}, expected {difference}"
+    assert abs(sum(codes) / PAIRS - CODE_MID) <= 1, f"mean of all codes {sum(codes) / PAIRS:.2f}"
+
+
 def check_store_filled(store, windows):
     empty = [address for address in range(PAIRS * PHASES) if store.cleared[address]]
     assert not empty, f"{len(empty)} store words never written"
@@ -335,6 +342,16 @@ def main():
             expect_failure(check_side_means, final)
     say("receiver gain 3% high: each side's mean within one code of 32; "
         "codes started 4 high return only with the hold: ok")
+
+    # a delay common to every pair of one side is trimmed, not undone by the mean hold
+    side_case = copy.deepcopy(plain_case(case))
+    side_case["core"]["skew"] = {str(pair): 2 for pair in range(0, PAIRS, 2)}
+    run = learn(side_case, 8)
+    codes = run.final_codes
+    check_side_difference(codes, -2 * side_case["core"]["sense"])
+    expect_failure(check_side_difference, [CODE_MID] * PAIRS, -2 * side_case["core"]["sense"])
+    say(f"skew +2 on every A pair: A codes {sum(codes[0::2]) / 32:.2f}, B codes {sum(codes[1::2]) / 32:.2f}, "
+        "the difference is trimmed and the mean of all 64 held: ok")
 
     # store words filled by one sweep
     offset = case["loop_delay"]["samples"]

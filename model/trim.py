@@ -53,15 +53,10 @@ def step(codes, pair, up):
 
 
 def mean_hold(codes):
-    """Move a whole side back by one code when its sum leaves (32*31, 32*33)."""
-    codes = list(codes)
-    for side in (0, 1):
-        pairs = range(side, PAIRS, 2)
-        total = sum(codes[pair] for pair in pairs)
-        if total >= 32 * 33:
-            for pair in pairs:
-                codes[pair] = max(codes[pair] - 1, 0)
-        elif total <= 32 * 31:
-            for pair in pairs:
-                codes[pair] = min(codes[pair] + 1, CODE_MAX)
-    return codes
+    """Move every code back by one when the sum of all 64 leaves (64*31, 64*33)."""
+    total = sum(codes)
+    if total >= PAIRS * 33:
+        return [max(code - 1, 0) for code in codes]
+    if total <= PAIRS * 31:
+        return [min(code + 1, CODE_MAX) for code in codes]
+    return list(codes)

@@ -37,10 +37,9 @@ module ch_trim
   logic [8:0]  part_b_next [4];
   logic [10:0] total_a;
   logic [10:0] total_b;
-  logic        hold_up_a;
-  logic        hold_down_a;
-  logic        hold_up_b;
-  logic        hold_down_b;
+  logic [11:0] total;
+  logic        hold_up;
+  logic        hold_down;
   logic [63:0] lfsr;
   logic        lfsr_feedback;
 
@@ -71,8 +70,10 @@ module ch_trim
     req_code <= twr_code;
   end
 
-  // Sum each side in two stages. A mean hold sees every request made at least three cycles
+  // Sum all 64 codes in two stages. A mean hold sees every request made at least three cycles
   // before it, so the command side keeps the two cycles before a hold free of requests.
+  // The hold takes the mean of both sides together. The sides learn in alternate windows, so the gain
+  // loop cannot absorb a delay common to one side, and holding each side apart would undo its trim.
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       part_a_next[g] = '0;
@@ -86,14 +87,13 @@ module ch_trim
 
   assign total_a = 11'(part_a[0]) + 11'(part_a[1]) + 11'(part_a[2]) + 11'(part_a[3]);
   assign total_b = 11'(part_b[0]) + 11'(part_b[1]) + 11'(part_b[2]) + 11'(part_b[3]);
+  assign total = 12'(total_a) + 12'(total_b);
 
   always_ff @(posedge dclk) begin
     part_a <= part_a_next;
     part_b <= part_b_next;
-    hold_down_a <= total_a >= 11'(HOLD_DOWN_SUM);
-    hold_up_a <= total_a <= 11'(HOLD_UP_SUM);
-    hold_down_b <= total_b >= 11'(HOLD_DOWN_SUM);
-    hold_up_b <= total_b <= 11'(HOLD_UP_SUM);
+    hold_down <= total >= 12'(HOLD_DOWN_SUM);
+    hold_up <= total <= 12'(HOLD_UP_SUM);
   end
 
   // Apply a step, a write or a mean hold, saturating at 0 and 63
@@ -102,8 +102,8 @@ module ch_trim
       move[k] = 1'b0;
       up[k] = req_up;
       if (req_hold) begin
-        move[k] = (k % 2 == 0) ? (hold_up_a | hold_down_a) : (hold_up_b | hold_down_b);
-        up[k] = (k % 2 == 0) ? hold_up_a : hold_up_b;
+        move[k] = hold_up | hold_down;
+        up[k] = hold_up;
       end else if (req_step) begin
         move[k] = req_pair == 6'(k);
       end

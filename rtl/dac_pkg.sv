@@ -19,8 +19,8 @@ package dac_pkg;
   localparam logic [5:0] CODE_MID = 6'd32;
   localparam logic [5:0] CODE_MAX = 6'd63;
   localparam int TRIM_BITS = 384;
-  localparam int HOLD_DOWN_SUM = 32 * 33;
-  localparam int HOLD_UP_SUM = 32 * 31;
+  localparam int HOLD_DOWN_SUM = 64 * 33;
+  localparam int HOLD_UP_SUM = 64 * 31;
 
   // Command word fields
   localparam int CMD_OP_MSB = 31;
