@@ -12,6 +12,9 @@ all: test
 # tool-specific rules: synthesis, layout stages, equivalence, simulator runs
 include tools/tools.mk
 
+# the project's own checks on layouts: utilization, threshold mix, channels, M7 tracks
+include scripts/checks.mk
+
 # regenerate the bench vectors from the reference model
 vectors:
 	$(PYTHON) -m model.gen_vectors
