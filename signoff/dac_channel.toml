@@ -71,9 +71,63 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# reserved bits of the command word, which no command reads
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[14]", "cmd_data[15]", "cmd_data[22]", "cmd_data[23]"]
+reason = "reserved bits of the command word: register values are 14 bits wide and bits 23:22 are unused"
+
 # scan is stitched after global placement; shift mode is checked by the project's chain flush
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chained after global placement"
+
+# crossings: every one inside the partition, between cclk and dclk or from a reset pin
+[[crossing]]
+scheme = "reset"
+from = ["cclk_rst_n"]
+to = ["u_ctrl.u_sync_cclk_rst_c.stage1", "u_ctrl.u_sync_cclk_rst_d.stage1"]
+modes = ["func"]
+reason = "the cclk reset pin, synchronized in each domain it reaches and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["dclk_rst_n"]
+to = ["u_ctrl.u_sync_dclk_rst_c.stage1", "u_ctrl.u_sync_dclk_rst_d.stage1"]
+modes = ["func"]
+reason = "the dclk reset pin, synchronized in each domain it reaches and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ctrl.d_active"]
+modes = ["func"]
+reason = "the dclk side's out-of-reset state, synchronized into cclk so that both sides of each FIFO leave reset together"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.cmd_rd_gray", "u_ctrl.cmd_wr_gray", "u_ctrl.rsp_rd_gray", "u_ctrl.rsp_wr_gray"]
+reason = "Gray-coded pointers of the command and response FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_align_error", "u_fifo.wr_aligned"]
+reason = "the sample FIFO write side's alignment state, static between alignments"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.cmd_mem"]
+to = ["u_ctrl.ex_cmd"]
+reason = "command FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.rsp_mem"]
+to = ["u_ctrl.rsp_data"]
+reason = "response FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry_live", "u_fifo.entry_ref", "u_fifo.entry_mark", "u_fifo.entry_lap"]
+reason = "sample FIFO entries, read four entries behind the writes and only while the synchronized write side state says aligned"
