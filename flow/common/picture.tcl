@@ -1,18 +1,25 @@
-# Placement picture from a DEF
+# Layout picture from a DEF
 
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
 
-# draw cells and macros without wires, supply straps or taps
+# draw cells and macros without supply straps or taps, and the signal wires once routed
 # The display settings act only in a shown view, so the picture is taken inside one.
+set ::show_wires [expr {[info exists ::env(WIRES)] && $::env(WIRES)}]
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
+  if {$::show_wires} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  }
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution $::env(RESOLUTION) $::env(PICTURE)

@@ -46,25 +46,33 @@ proc row_floor {y} {
   return [expr {$core_y + floor(($y - $core_y) / $row_height + 1e-6) * $row_height}]
 }
 
-# a region over a box (microns) that holds the given instances; others may be placed in it too
-proc make_region {name box insts} {
+# a region over one box, or a list of boxes (microns), that holds the given instances
+# Regions must not overlap: a cell of one region standing in another's box fails the placement check.
+proc make_region {name boxes insts} {
   if {[llength $insts] == 0} {
     error "region $name: no cells found"
   }
+  if {[llength [lindex $boxes 0]] == 1} {
+    set boxes [list $boxes]
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set area 0.0
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set area [expr {$area + ($x2 - $x1) * ($y2 - $y1) / double($dbu) / $dbu}]
+    puts [format "region %s: box %.1f x %.1f um at (%.1f, %.1f)" $name \
+      [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] \
+      [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
   }
-  set fill [expr {100.0 * [cell_area $insts] / (($x2 - $x1) * ($y2 - $y1) / double($dbu) / $dbu)}]
-  puts [format "region %s: %d cells, %.1f x %.1f um at (%.1f, %.1f), %.0f%% full" $name [llength $insts] \
-    [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] \
-    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $fill]
+  puts [format "region %s: %d cells, %.0f%% full" $name [llength $insts] [expr {100.0 * [cell_area $insts] / $area}]]
   return $region
 }
 

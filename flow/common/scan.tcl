@@ -147,7 +147,8 @@ proc chain_end_fixed {chain} {
 
 # the net that a port's buffer drives, or that drives a port's buffer; the buffer is made if missing
 # Sign-off wants a buffer at every port that switches, and the flow buffers the scan ports before they
-# are connected.
+# are connected. The new names take no brackets, which the extracted parasitics would not match to a
+# bit of a bus.
 proc buffered_port_net {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -162,19 +163,20 @@ proc buffered_port_net {port} {
       return [pin_net $inst A]
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${port}_buffer"]
+  set base [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${base}_buffer"]
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block "${port}_inner"]
+  set inner [odb::dbNet_create $block "${base}_inner"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {$input} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $inner
   }

@@ -13,21 +13,30 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_DB)
 
 # the constraints without driving cells, which would otherwise count into every arc of the view
-read_sdc $::env(LEVEL_SDC)
-source [file join [file dirname [info script]] parasitics.tcl]
-estimate_parasitics -placement
+# A routed database comes with its clock tree and extracted parasitics; a placed one has neither, so
+# its views are estimates.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_spef $::env(VIEW_SPEF)
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc $::env(LEVEL_SDC)
+  source [file join [file dirname [info script]] parasitics.tcl]
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 
 # abstract, once, from the slow session
-# Before routing only M1, M2, M5 and M6 carry shapes, so M3 and M4 are closed over the core here:
-# the top routes over the partition on M7 alone.
+# Every layer up to M6 is closed over the core, whatever it carries, so the top routes over the
+# partition on M7 alone.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set region [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
   foreach layer {M1 M2 M3 M4 M5 M6} {
-    create_obstruction -region $region -layer $layer
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$core xMin] [$core yMin] [$core xMax] [$core yMax]
   }
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }

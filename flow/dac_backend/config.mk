@@ -30,17 +30,18 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 # floorplan
-# Four partitions of 134.784 x 78.3 um in a row on the south core edge, 8.208 um apart, under a north
-# band of 94.5 um. With the partition and SRAM footprints counted as macros, about 50,700 um2 of cells
-# and macros fill 52% of the 97,400 um2 core.
+# Four partitions of 134.784 x 78.3 um in a row, 8.208 um apart, over a 3.24 um strip of port buffer
+# rows along the south core edge and under a north band of 91.3 um. With the partition and SRAM
+# footprints counted as macros, about 50,700 um2 of cells and macros fill 52% of the 97,400 um2 core.
 export DIE_AREA = 0 0 581.04 174.96
 export CORE_AREA = 8.64 1.08 572.4 173.88
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 0
-# Rows stop 4.32 um from every macro, which also removes the rows of the 8.2 um channels between
-# partitions: the channels carry wires only, and rows there would be too short for taps.
-export MACRO_ROWS_HALO_X = 4.32
+# Rows stop 1.08 um beside every macro, so the 8.2 um channels between partitions keep rows of 6 um,
+# each with a tap at both ends. Without them no row spans the partitions' height, and the placement
+# check of the sign-off tools stops on the gap (vector::_M_range_check in check_placement).
+export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # macros, pins, blockages and scan
@@ -52,17 +53,35 @@ export POST_PDN_TCL = $(LEVEL_DIR)/routing_blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/after_global_place.tcl
 
 # placement
-# Ports are buffered by script after global placement, so that the DAC side keeps its straight wires
-# to the partitions; buffers put in before it would be taken out again by the placer's own clean-up.
+# Ports are buffered by script after global placement, so that each DAC-side buffer stands straight
+# under its partition pin; buffers put in before it would be taken out again by the placer's own
+# clean-up.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree and repair
-# Port budgets follow the tree, so timing repair runs only after the SDC is read again with the tree built.
+# The tree taps each partition's cclk pin early by the partition's own insertion, which its view
+# states, so the partition's write side lands at the mean of the top's registers. The SRAM clock pins
+# stay off the tree while it is built and are hung on it afterwards. Port budgets follow the tree, so
+# timing repair runs only after the SDC is read again with the tree built.
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export CTS_ARGS = -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# routing
+# Antennas are repaired once after global routing with a margin, by the level's own step, in place of
+# the flow's repair without one.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/antennas.tcl
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+
+# GDS
+# The kit's two-port register file has no layout, so its cell stays empty in the merged GDS.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/dac_channel/final/dac_channel.gds
+export GDS_ALLOW_EMPTY = fake.*

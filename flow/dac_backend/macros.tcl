@@ -8,21 +8,23 @@ set core_y1 [expr {[$core yMin] / double($dbu)}]
 set core_x2 [expr {[$core xMax] / double($dbu)}]
 set core_y2 [expr {[$core yMax] / double($dbu)}]
 
-# partitions in a row, flush with the south core edge
-# Positions stay on a 0.432 um grid, the common step of the sites and the M3 and M5 tracks, so the
-# partitions' pins land on the top's tracks.
+# partitions in a row, above a strip of rows along the south core edge
+# Every DAC-side port gets a buffer of its own in the strip: eight rows, and the rows' halo below the
+# partitions. Positions stay on a 0.432 um grid, the common step of the sites and the M3 and M5
+# tracks, so the partitions' pins land on the top's tracks.
 set partition_master [[$block findInst u_ch0] getMaster]
 set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 set channel_width 8.208
+set port_strip 3.24
 set slice_pitch [expr {$partition_width + $channel_width}]
 for {set channel 0} {$channel < 4} {incr channel} {
   set x [expr {$core_x1 + $channel * $slice_pitch}]
-  place_macro -macro_name u_ch$channel -location [list $x $core_y1] -orientation R0 -exact
-  puts [format "macro u_ch%d at (%.3f, %.3f)" $channel $x $core_y1]
+  place_macro -macro_name u_ch$channel -location [list $x [expr {$core_y1 + $port_strip}]] -orientation R0 -exact
+  puts [format "macro u_ch%d at (%.3f, %.3f)" $channel $x [expr {$core_y1 + $port_strip}]]
 }
 
-set band_y [expr {$core_y1 + $partition_height}]
+set band_y [expr {$core_y1 + $port_strip + $partition_height}]
 
 # SRAMs of each slice in the north band
 # The kit's SRAMs have all pins on their west edge (M4). Each slice's two reference memories stand one

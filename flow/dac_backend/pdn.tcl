@@ -38,7 +38,9 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dac_channe
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: an M5 grid crosses their M4 supply pins and meets the band's M6 straps
+# Each register file draws its current through thin M4 pins, and its drop led the die, so the grid
+# over the SRAMs is four times as dense in metal as the band's own M5 straps.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo 1.0
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

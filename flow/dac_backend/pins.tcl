@@ -67,13 +67,30 @@ for {set channel 0} {$channel < 4} {incr channel} {
   lappend ingress_east [tcl::mathfunc::max {*}$positions]
 }
 
-# north centre: packet and status lanes, cclk, resets and scan, between the ingress pins of
-# channels 1 and 2
+# north edge: each partition's scan ports straight above the partition's own
+# A dclk chain's output leaves its partition one dclk insertion after the dclk pin, and the top, which
+# has no dclk register, times it from that pin; from the centre of the edge the wire to partition 3 was
+# 115 ps too long for the scan budget.
+for {set channel 0} {$channel < 4} {incr channel} {
+  set inst [$block findInst u_ch$channel]
+  set ports {}
+  set positions {}
+  for {set chain 0} {$chain < 5} {incr chain} {
+    foreach name {scan_in scan_out} {
+      lappend ports "$name\[[expr {5 * $channel + $chain}]\]"
+      lappend positions [pin_x $inst "$name\[$chain\]"]
+    }
+  }
+  place_at $ports $positions M5 $y_north
+}
+
+# north centre: packet and status lanes, cclk, resets and the top's own scan chains, between the
+# ingress pins of channels 1 and 2
 set centre {}
 lappend centre {*}[bus_bits pkt_data 32] pkt_valid pkt_ready
-lappend centre {*}[bus_bits scan_in 22]
+lappend centre {scan_in[20]} {scan_in[21]}
 lappend centre ing_sysref cclk_rst_n scan_en
-lappend centre {*}[bus_bits scan_out 22]
+lappend centre {scan_out[20]} {scan_out[21]}
 lappend centre sts_valid {*}[bus_bits sts_data 32]
 set centre [linsert $centre [expr {[llength $centre] / 2}] cclk]
 set centre_west [expr {[lindex $ingress_east 1] + 2.0}]

@@ -1,16 +1,38 @@
 # dac_backend M7 routing blockages
 
-# keep a third of the M7 tracks free for the chip's routes over the block
-# A 3.6 um stripe of every 10.8 um, midway between the M7 strap pairs, runs over the whole die.
+# find the M7 supply strap pairs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
+set strap_x {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7} {
+        lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+if {[llength $strap_x] < 2} {
+  error "blockages: no M7 supply straps"
+}
+set strap_x [lsort -integer $strap_x]
+set pair_centre [expr {([lindex $strap_x 0] + [lindex $strap_x 1]) / 2}]
+
+# keep a third of the M7 tracks free for the chip's routes over the block
+# A 3.6 um stripe of every 10.8 um, midway between two strap pairs, runs over the whole die.
+set pitch [expr {round(10.8 * $dbu)}]
+set width [expr {round(3.6 * $dbu)}]
 set die [$block getDieArea]
-set die_x2 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMin] / double($dbu)}]
-set die_y2 [expr {[$die yMax] / double($dbu)}]
+set x [expr {$pair_centre + $pitch / 2 - $width / 2}]
+while {$x - $pitch >= [$die xMin]} {
+  incr x -$pitch
+}
+set first $x
 set stripes 0
-for {set x [expr {2.0 + 4.2}]} {$x + 3.6 <= $die_x2} {set x [expr {$x + 10.8}]} {
-  create_obstruction -region [list $x $die_y1 [expr {$x + 3.6}] $die_y2] -layer M7
+for {} {$x + $width <= [$die xMax]} {incr x $pitch} {
+  odb::dbObstruction_create $block $m7 $x [$die yMin] [expr {$x + $width}] [$die yMax]
   incr stripes
 }
-puts "blockages: $stripes M7 stripes of 3.6 um"
+puts "blockages: $stripes M7 stripes of 3.6 um from x = [expr {$first / double($dbu)}] um"

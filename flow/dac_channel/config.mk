@@ -47,9 +47,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree and repair
-# Port budgets follow the tree, so timing repair runs only after the SDC is read again with the tree built.
+# One skew bound serves both clocks, and the tree is built for balance alone (no skew spent on
+# timing), so the port band lands at the mean of all dclk registers and the write side keeps its
+# 40 ps. Port budgets follow the tree, so timing repair runs only after the SDC is read again with the
+# tree built.
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export CTS_ARGS = -max_skew 20 -no_timing
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# routing
+# Antennas are repaired once after global routing with a margin, by the level's own step, in place of
+# the flow's repair without one.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/antennas.tcl

@@ -40,22 +40,29 @@ set fifo_bottom [row_floor [expr {$core_y2 - $fifo_height - 0.27}]]
 make_region fifo [list $core_x1 $fifo_bottom $core_x2 $core_y2] $fifo
 
 # correlation bank in the middle, shaped like the space between the bands
-# The residual is registered eight times over to feed the accumulators in one cycle. The copies sit at
-# the bank's centre, so no accumulator is more than half the bank away from its copy.
+# The residual is registered eight times over to feed the accumulators in one cycle. The copies sit
+# in a strip along the bank's middle, so no accumulator is more than half the bank's height away from
+# a copy. Each copy feeds the accumulators above and below it, so their wires run straight up and
+# down; packed in a square at the centre, they drew every wire to a few columns, which overflowed the
+# vertical layers there.
+set copy_fill 0.40
 set bank [instances_matching {u_corr.*}]
-set bank_area [expr {[cell_area $bank] / $bank_fill}]
+set copies [instances_matching {u_residual.residual_copy*}]
+set bank_area [expr {[cell_area $bank] / $bank_fill + [cell_area $copies] / $copy_fill}]
 set middle_height [expr {$fifo_bottom - $band_top}]
 set bank_height [expr {min($middle_height - 2.16, sqrt($bank_area * $middle_height / $core_width))}]
 set bank_width [expr {min($core_width - 8.0, $bank_area / $bank_height)}]
 set bank_x1 [expr {$core_x1 + ($core_width - $bank_width) / 2}]
+set bank_x2 [expr {$bank_x1 + $bank_width}]
 set bank_y1 [row_floor [expr {$band_top + ($middle_height - $bank_height) / 2}]]
 set bank_y2 [row_floor [expr {$bank_y1 + $bank_height + 0.27}]]
-make_region correlation_bank [list $bank_x1 $bank_y1 [expr {$bank_x1 + $bank_width}] $bank_y2] $bank
 
-set copies [instances_matching {u_residual.residual_copy*}]
-set copy_side [expr {sqrt([cell_area $copies] / $band_fill)}]
-set centre_x [expr {$bank_x1 + $bank_width / 2}]
-set centre_y [expr {($bank_y1 + $bank_y2) / 2}]
-set copy_y1 [row_floor [expr {$centre_y - $copy_side / 2}]]
-make_region residual_copies [list [expr {$centre_x - $copy_side / 2}] $copy_y1 \
-  [expr {$centre_x + $copy_side / 2}] [row_floor [expr {$copy_y1 + $copy_side + 0.27}]]] $copies
+# the copies' strip, and the bank above and below it
+# The two regions share no area, since a cell of one standing in the other's box fails the
+# placement check.
+set copy_height [expr {[cell_area $copies] / $copy_fill / $bank_width}]
+set copy_y1 [row_floor [expr {($bank_y1 + $bank_y2 - $copy_height) / 2}]]
+set copy_y2 [row_floor [expr {$copy_y1 + $copy_height + 0.27}]]
+make_region residual_copies [list $bank_x1 $copy_y1 $bank_x2 $copy_y2] $copies
+make_region correlation_bank [list [list $bank_x1 $bank_y1 $bank_x2 $copy_y1] \
+  [list $bank_x1 $copy_y2 $bank_x2 $bank_y2]] $bank

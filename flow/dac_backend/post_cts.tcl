@@ -1,0 +1,9 @@
+# dac_backend after the clock tree
+
+source $::env(LEVEL_DIR)/sram_clocks.tcl
+
+# hang the SRAM clock pins on the register tree
+attach_sram_clocks cclk
+
+# repair timing with the constraints read again
+source $::env(PROJECT_DIR)/flow/common/post_cts.tcl
