@@ -89,7 +89,10 @@ $(eval $(call synth_rules,dac_backend))
 #
 # The flow's synthesis step is skipped: the netlist and SDC are copied into its results folder and
 # marked old (-o), so that make does not run synthesis again. The DEF takes its name only once the
-# checks and the picture have passed.
+# checks and the picture have passed. Of the shared layout scripts, only those that placement runs
+# make it start again.
+
+PLACE_COMMON := $(addprefix flow/common/,parasitics.tcl picture.tcl pins.tcl regions.tcl report_placed.tcl scan.tcl)
 
 define place_rules
 $(1)_WORK := $(abspath $(BUILD)/$(1)/orfs)
@@ -99,8 +102,8 @@ $(1)_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/synth/$(1).v $$($(1)_NEEDS) $(wildcard flow/$(1)/* flow/common/*) \
-  constraints/$(1).func.sdc
+$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/synth/$(1).v $$($(1)_NEEDS) $(wildcard flow/$(1)/*) \
+  $(PLACE_COMMON) constraints/$(1).func.sdc
 	@echo "place-$(1): floorplan, power grid, scan, global and detailed placement"
 	rm -rf $$($(1)_WORK) $(BUILD)/$(1)/place
 	mkdir -p $$($(1)_RESULTS) $(BUILD)/$(1)/place
@@ -130,17 +133,97 @@ $(eval $(call place_rules,dac_channel))
 $(eval $(call place_rules,dac_backend))
 
 # --------------------------------------------------------------------------------------------------
+# clock tree, routing, fill and GDS: build/LEVEL/final/LEVEL.def, LEVEL.gds, LEVEL.v, the extracted
+# parasitics, a report a corner and LEVEL.png
+#
+# The flow goes on from the placed database in the same results folder. It stops after global routing
+# until the overflow is nil and setup is within GLOBAL_WNS_LIMIT_PS of met; detailed routing, fill, the
+# final report and the GDS merge follow. The DEF takes its name only once every check has passed.
+
+GLOBAL_WNS_LIMIT_PS ?= 50
+PORT_REGISTER_WINDOW_PS ?= 25
+slow_CORNER_LIBS = $(SS_LIBS)
+fast_CORNER_LIBS = $(FF_LIBS)
+typical_CORNER_LIBS = $(TT_LIBS)
+dac_channel_CORNER_MACROS = 
+dac_backend_CORNER_MACROS = $(SRAM_LIBS) $(PARTITION_VIEWS)/dac_channel_$(1).lib
+dac_channel_ROUTE_NEEDS :=
+dac_backend_ROUTE_NEEDS := $(BUILD)/dac_channel/final/dac_channel.gds
+dac_channel_CLOCK_PORTS := cclk dclk
+dac_backend_CLOCK_PORTS := cclk
+dac_channel_PORT_BUSES := dac_data 608 dac_trim 384 obs_phase 2 obs_data 24
+dac_channel_PORT_BITS := dac_sysref
+dac_backend_PORT_BUSES := ing_data 384 pkt_data 32 sts_data 32
+dac_backend_PORT_BITS := ing_sysref pkt_valid pkt_ready sts_valid
+
+define route_rules
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/place/$(1).def $$($(1)_ROUTE_NEEDS) \
+  $(wildcard flow/$(1)/*) $(filter-out flow/common/write_views.tcl,$(wildcard flow/common/*)) \
+  constraints/$(1).func.sdc
+	@echo "route-$(1): clock tree and global routing"
+	rm -rf $(BUILD)/$(1)/final
+	mkdir -p $(BUILD)/$(1)/final
+	rm -f $$($(1)_RESULTS)/3_place.* $$($(1)_RESULTS)/4_* $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	@set -o pipefail; SDC_USE=layout $$($(1)_FLOW) $$($(1)_RESULTS)/5_1_grt.odb 2>&1 | tee $(BUILD)/$(1)/final/flow.log
+	@echo "route-$(1): global route overflow and timing before detailed routing"
+	@overflow=$$$$(grep -A12 "Final congestion report" $$($(1)_WORK)/logs/asap7/$(1)/base/5_1_grt.log \
+	  | awk '/^Total/ {print $$$$NF}' | tail -1); \
+	echo "route-$(1): global route overflow $$$${overflow:-unknown}"; \
+	test "$$$$overflow" = 0 || { echo "route-$(1): global route overflows, not routing in detail" >&2; exit 1; }
+	@set -o pipefail; GLOBAL_DB=$$($(1)_RESULTS)/5_1_grt.odb LEVEL_SDC=constraints/$(1).func.sdc \
+	CORNER_LIBS="$(SS_LIBS) $$(call $(1)_CORNER_MACROS,slow)" GLOBAL_WNS_LIMIT_PS=$(GLOBAL_WNS_LIMIT_PS) \
+	PLATFORM_DIR=$(ASAP7) $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/check_global_route.tcl \
+	  2>&1 | tee $(BUILD)/$(1)/final/global_route_check.log
+	@echo "route-$(1): detailed routing, fill, final report and GDS"
+	@set -o pipefail; SDC_USE=layout $$($(1)_FLOW) $$($(1)_RESULTS)/6_final.gds 2>&1 | tee -a $(BUILD)/$(1)/final/flow.log
+	@violations=$$$$(grep "Number of violations" $$($(1)_WORK)/logs/asap7/$(1)/base/5_2_route.log | tail -1 | awk '{print $$$$NF}' | tr -d .); \
+	echo "route-$(1): $$$$violations router violations"; \
+	test "$$$$violations" = 0 || { echo "route-$(1): the router left violations" >&2; exit 1; }
+	@for corner in slow fast typical; do \
+	  case $$$$corner in slow) libs="$(SS_LIBS) $$(call $(1)_CORNER_MACROS,slow)";; \
+	    fast) libs="$(FF_LIBS) $$(call $(1)_CORNER_MACROS,fast)";; *) libs="$(TT_LIBS) $$(call $(1)_CORNER_MACROS,typical)";; esac; \
+	  echo "route-$(1): timing and clock trees at $$$$corner"; \
+	  LEVEL=$(1) ROUTED_DB=$$($(1)_RESULTS)/6_final.odb ROUTED_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	  ROUTE_OUT=$(BUILD)/$(1)/final REPORT_CORNER=$$$$corner CORNER_LIBS="$$$$libs" \
+	  LEVEL_SDC=constraints/$(1).func.sdc CLOCK_PORTS="$$($(1)_CLOCK_PORTS)" PORT_BUSES="$$($(1)_PORT_BUSES)" \
+	  PORT_BITS="$$($(1)_PORT_BITS)" PORT_REGISTER_WINDOW_PS=$(PORT_REGISTER_WINDOW_PS) PLATFORM_DIR=$(ASAP7) \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/report_routed.tcl \
+	    > $(BUILD)/$(1)/final/report_$$$$corner.log 2>&1 || { tail -5 $(BUILD)/$(1)/final/report_$$$$corner.log; exit 1; }; \
+	  tail -1 $(BUILD)/$(1)/final/report_$$$$corner.log; \
+	done
+	cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final/$(1).gds
+	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final/$(1).v
+	cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/final/$(1).spef
+	@echo "route-$(1): picture"
+	@QT_QPA_PLATFORM=offscreen DEF=$$($(1)_RESULTS)/6_final.def WIRES=1 \
+	LEFS="$(CELL_LEFS) $$($(1)_MACRO_LEFS)" PICTURE=$(BUILD)/$(1)/final/$(1).png \
+	RESOLUTION=$$($(1)_PICTURE_RESOLUTION) \
+	$(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+	cp $$($(1)_RESULTS)/6_final.def $$@
+	@echo "route-$(1): wrote $$@"
+
+$(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).def
+
+.PHONY: route-$(1)
+route-$(1): $(BUILD)/$(1)/final/$(1).def
+endef
+
+$(eval $(call route_rules,dac_channel))
+$(eval $(call route_rules,dac_backend))
+
+# --------------------------------------------------------------------------------------------------
 # partition views for the top: build/dac_channel/views/dac_channel.lef and a Liberty view a corner
 #
-# Each view is written in a session of its own, from the SDC without driving cells. Until the
-# partition is routed they come from its placed database, without a clock tree, and are estimates.
+# Each view is written in a session of its own, from the SDC without driving cells, from the routed
+# database with its clock tree and extracted parasitics.
 
-VIEW_DB ?= $(dac_channel_RESULTS)/3_5_place_dp.odb
+VIEW_DB ?= $(dac_channel_RESULTS)/6_final.odb
+VIEW_SPEF ?= $(dac_channel_RESULTS)/6_final.spef
 slow_LIBS := $(SS_LIBS)
 fast_LIBS := $(FF_LIBS)
 typical_LIBS := $(TT_LIBS)
 
-$(PARTITION_VIEWS)/dac_channel.lef: $(BUILD)/dac_channel/place/dac_channel.def flow/common/write_views.tcl
+$(PARTITION_VIEWS)/dac_channel.lef: $(BUILD)/dac_channel/final/dac_channel.def flow/common/write_views.tcl
 	@echo "views-dac_channel: abstract and timing views from $(notdir $(VIEW_DB))"
 	rm -rf $(PARTITION_VIEWS)
 	mkdir -p $(PARTITION_VIEWS)
@@ -148,7 +231,7 @@ $(PARTITION_VIEWS)/dac_channel.lef: $(BUILD)/dac_channel/place/dac_channel.def f
 	  case $$corner in slow) libs="$(slow_LIBS)";; fast) libs="$(fast_LIBS)";; *) libs="$(typical_LIBS)";; esac; \
 	  echo "views-dac_channel: $$corner"; \
 	  SDC_USE=view LEVEL=dac_channel VIEW_OUT=$(PARTITION_VIEWS) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
-	  VIEW_DB=$(VIEW_DB) LEVEL_SDC=constraints/dac_channel.func.sdc PLATFORM_DIR=$(ASAP7) \
+	  VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) LEVEL_SDC=constraints/dac_channel.func.sdc PLATFORM_DIR=$(ASAP7) \
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/write_views.tcl \
 	    > $(PARTITION_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
@@ -189,3 +272,240 @@ endef
 
 $(eval $(call equiv_rules,dac_channel))
 $(eval $(call equiv_rules,dac_backend))
+
+# --------------------------------------------------------------------------------------------------
+# one layout stage again from its saved input, for work on that stage: make stage-LEVEL STAGE=do-4_1_cts
+# (do-4_1_cts, do-5_1_grt, do-5_2_route, do-5_3_fillcell, do-5_route, do-finish, do-gds)
+
+define stage_rules
+.PHONY: stage-$(1)
+stage-$(1):
+	@test -f $$($(1)_RESULTS)/3_5_place_dp.odb || { echo "stage-$(1): no placed database, run place-$(1)" >&2; exit 1; }
+	test -f $$($(1)_RESULTS)/3_place.odb || cp $$($(1)_RESULTS)/3_5_place_dp.odb $$($(1)_RESULTS)/3_place.odb
+	test -f $$($(1)_RESULTS)/3_place.sdc || cp $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_RESULTS)/3_place.sdc
+	@set -o pipefail; SDC_USE=layout $$($(1)_FLOW) $(STAGE) 2>&1 | tee $(BUILD)/$(1)/orfs/$(firstword $(STAGE)).log
+endef
+
+$(eval $(call stage_rules,dac_channel))
+$(eval $(call stage_rules,dac_backend))
+
+# --------------------------------------------------------------------------------------------------
+# the project's own checks that run the simulator or the layout tool: build/checks/
+#
+# check-inputs-LEVEL takes the newest layout of a level: a sign-off run's netlist and extracted
+# parasitics unless the routed flow's are newer, else the routed flow's, else the clock tree or placed
+# database, whose netlist and estimated parasitics it writes. Each check writes summary.txt beside its log and fails on any miss.
+# The -case targets run a check once on a bad input from tests/cases/, which it must refuse.
+
+POPPY ?= poppy
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 2
+CHECK_TIMEOUT ?= 1800
+dac_channel_CHECK_DB ?=
+dac_backend_CHECK_DB ?=
+dac_channel_CHECK_RUN ?= $(BUILD)/signoff/dac_channel
+dac_backend_CHECK_RUN ?= $(BUILD)/signoff/dac_backend
+dac_channel_CHECK_FINAL ?= $(BUILD)/dac_channel/final
+dac_backend_CHECK_FINAL ?= $(BUILD)/dac_backend/final
+dac_channel_CHECK_LIBS = $(SS_LIBS)
+dac_backend_CHECK_LIBS = $(SS_LIBS) $(SRAM_LIBS) $(PARTITION_VIEWS)/dac_channel_slow.lib
+CHECK_MODELS := tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv
+
+define check_inputs_rules
+.PHONY: check-inputs-$(1)
+check-inputs-$(1):
+	@rm -rf $(CHECKS)/inputs/$(1)
+	@mkdir -p $(CHECKS)/inputs/$(1)
+	@in=$(CHECKS)/inputs/$(1); signoff_run=$$($(1)_CHECK_RUN); final=$$($(1)_CHECK_FINAL); \
+	if [ -z "$$($(1)_CHECK_DB)" ] && [ -f $$$$signoff_run/layout/final.v ] && [ -f $$$$signoff_run/parasitics/SS.spef ] \
+	  && [ -f $$$$signoff_run/parasitics/FF.spef ] && ! [ $$$$final/$(1).v -nt $$$$signoff_run/layout/final.v ]; then \
+	  echo "check-inputs-$(1): routed, sign-off's netlist and parasitics from $$$$signoff_run"; \
+	  cp $$$$signoff_run/layout/final.v $$$$in/$(1).v; \
+	  ln -s $$$$(realpath $$$$signoff_run/parasitics/SS.spef) $$$$in/$(1).slow.spef; \
+	  ln -s $$$$(realpath $$$$signoff_run/parasitics/FF.spef) $$$$in/$(1).fast.spef; \
+	  echo routed > $$$$in/$(1).stage; echo extracted > $$$$in/$(1).parasitics; \
+	elif [ -z "$$($(1)_CHECK_DB)" ] && [ -f $$$$final/$(1).v ] && [ -f $$$$final/$(1).spef ]; then \
+	  echo "check-inputs-$(1): routed, the flow's netlist and parasitics from $$$$final"; \
+	  cp $$$$final/$(1).v $$$$in/$(1).v; \
+	  ln -s $$$$(realpath $$$$final/$(1).spef) $$$$in/$(1).slow.spef; \
+	  ln -s $$$$(realpath $$$$final/$(1).spef) $$$$in/$(1).fast.spef; \
+	  echo routed > $$$$in/$(1).stage; echo extracted > $$$$in/$(1).parasitics; \
+	else \
+	  db="$$($(1)_CHECK_DB)"; \
+	  for stage in 4_cts 3_5_place_dp; do \
+	    [ -n "$$$$db" ] || [ ! -f $$($(1)_RESULTS)/$$$$stage.odb ] || db=$$($(1)_RESULTS)/$$$$stage.odb; \
+	  done; \
+	  [ -n "$$$$db" ] && [ -f "$$$$db" ] || { echo "check-inputs-$(1): no layout of $(1) to check" >&2; exit 1; }; \
+	  echo "check-inputs-$(1): netlist and estimated parasitics from $$$$db"; \
+	  LEVEL=$(1) EXPORT_OUT=$$$$in EXPORT_DB=$$$$db EXPORT_LIBS="$$($(1)_CHECK_LIBS)" \
+	  PARASITICS_TCL=flow/common/parasitics.tcl PLATFORM_DIR=$(ASAP7) \
+	  timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/export_level.tcl \
+	    > $$$$in/export.log 2>&1 || { tail -5 $$$$in/export.log; exit 1; }; \
+	  grep "^export:" $$$$in/export.log; \
+	  ln -s $(1).estimated.spef $$$$in/$(1).slow.spef; \
+	  ln -s $(1).estimated.spef $$$$in/$(1).fast.spef; \
+	  echo estimated > $$$$in/$(1).parasitics; \
+	fi
+endef
+
+$(eval $(call check_inputs_rules,dac_channel))
+$(eval $(call check_inputs_rules,dac_backend))
+
+# scan shift through every chain: the partition's five, and at the top its own two and the partitions'
+# twenty through them, on the flat netlist of both levels
+scan_netlists_dac_channel := $(CHECKS)/inputs/dac_channel/dac_channel.v
+scan_netlists_dac_backend := $(CHECKS)/inputs/dac_backend/dac_backend.v $(CHECKS)/inputs/dac_channel/dac_channel.v
+scan_chains_dac_channel := 5
+scan_chains_dac_backend := 22
+scan_inputs_dac_channel := check-inputs-dac_channel
+scan_inputs_dac_backend := check-inputs-dac_channel check-inputs-dac_backend
+
+# run_scan_flush: work folder, top, netlists, chain count, extra options
+define run_scan_flush
+	rm -rf $(1)
+	$(PYTHON) scripts/scan_flush.py prepare --top $(2) --netlist $(3) --liberty $(SS_LIBS) \
+	  --model $(CHECK_MODELS) --clock-gate-model scripts/clock_gate_model.sv --chains $(4) --work $(1) $(5)
+	@echo "scan-flush: building the simulation of $(2)"
+	cd $(1) && timeout $(CHECK_TIMEOUT) $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-initial unique --x-assign unique --top-module scan_flush_tb \
+	  -f files.f -j $(CHECK_THREADS) --Mdir simulation > verilate.log 2>&1 || { tail -20 verilate.log; exit 1; }
+	@echo "scan-flush: shifting"
+	cd $(1) && timeout $(CHECK_TIMEOUT) ./simulation/Vscan_flush_tb +verilator+rand+reset+2 > simulation.log 2>&1 \
+	  || echo "scan-flush: the simulation exited with $$?"
+	$(PYTHON) scripts/scan_flush.py judge --work $(1) --log $(1)/simulation.log
+endef
+
+define scan_rules
+.PHONY: scan-flush-$(1)
+scan-flush-$(1): $$(scan_inputs_$(1))
+	@echo "scan-flush-$(1): $$(scan_chains_$(1)) chains on $$(scan_netlists_$(1))"
+	$$(call run_scan_flush,$(CHECKS)/scan/$(1),$(1),$$(scan_netlists_$(1)),$$(scan_chains_$(1)))
+endef
+
+$(eval $(call scan_rules,dac_channel))
+$(eval $(call scan_rules,dac_backend))
+
+.PHONY: scan-flush-case
+scan-flush-case: check-inputs-dac_channel
+	@echo "scan-flush-case: a copy of the partition with one chain cut must fail"
+	if $(MAKE) --no-print-directory scan-flush-cut > $(CHECKS)/scan-flush-case.log 2>&1; then \
+	  echo "scan-flush-case: the cut chain passed" >&2; exit 1; fi
+	grep "FAIL chain 2: its pattern never comes out" $(CHECKS)/scan-flush-case.log
+	@echo "scan-flush-case: the cut chain was refused"
+
+.PHONY: scan-flush-cut
+scan-flush-cut:
+	$(call run_scan_flush,$(CHECKS)/scan/dac_channel_cut,dac_channel,$(scan_netlists_dac_channel),5,--cut tests/cases/scan_chain_cut.json)
+
+# four-state reset of the top's RTL: no control output unknown after every domain's reset
+RESET_FILES = $(dac_backend_FILES) tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv \
+  scripts/clock_gate_model.sv scripts/reset_known_tb.sv
+
+RESET_RTL ?= rtl
+RESET_OUT ?= $(CHECKS)/reset
+
+.PHONY: reset-known reset-known-case
+reset-known:
+	@echo "reset-known: four-state simulation of the RTL in $(RESET_RTL)"
+	rm -rf $(RESET_OUT)
+	mkdir -p $(RESET_OUT)
+	printf '%s\n' $(patsubst rtl/%,$(RESET_RTL)/%,$(RESET_FILES)) > $(RESET_OUT)/files.f
+	status=0; timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(RESET_OUT)/files.f --top reset_known_tb --seed 1 \
+	  > $(RESET_OUT)/simulation.log 2>&1 || status=$$?; \
+	grep "^reset_known:" $(RESET_OUT)/simulation.log | tee $(RESET_OUT)/summary.txt || true; \
+	test $$status = 0 && grep -q "^reset_known: PASS" $(RESET_OUT)/simulation.log
+
+reset-known-case:
+	@echo "reset-known-case: an RTL copy with the trim codes' reset taken off must fail"
+	rm -rf $(CHECKS)/reset_case
+	mkdir -p $(CHECKS)/reset_case
+	cp -r rtl $(CHECKS)/reset_case/rtl
+	patch -p1 -d $(CHECKS)/reset_case < tests/cases/reset_trim_codes_removed.patch
+	if $(MAKE) --no-print-directory reset-known RESET_RTL=$(CHECKS)/reset_case/rtl RESET_OUT=$(CHECKS)/reset_case/run \
+	  > $(CHECKS)/reset_case/make.log 2>&1; then \
+	  echo "reset-known-case: the copy passed" >&2; exit 1; fi
+	grep "FAIL dac0_trim unknown" $(CHECKS)/reset_case/run/simulation.log
+	@echo "reset-known-case: the copy was refused"
+
+# flat timing of the hierarchy at the slow and fast corners, and the clock region table
+# Each corner runs in a session of its own, the two side by side.
+flat_parasitics = $$(cat $(CHECKS)/inputs/*/*.parasitics | grep -m1 -x estimated || echo extracted)
+
+# run_flat: out folder, corner, libraries, extra variables
+define run_flat
+	FLAT_CORNER=$(2) FLAT_OUT=$(1) FLAT_PARASITICS=$(flat_parasitics) \
+	FLAT_TOP_STAGE=$$(cat $(CHECKS)/inputs/dac_backend/dac_backend.stage) \
+	FLAT_PARTITION_STAGE=$$(cat $(CHECKS)/inputs/dac_channel/dac_channel.stage) \
+	FLAT_LIBS="$(3) $(SRAM_LIBS)" FLAT_TOP_NETLIST=$(CHECKS)/inputs/dac_backend/dac_backend.v \
+	FLAT_PARTITION_NETLIST=$(CHECKS)/inputs/dac_channel/dac_channel.v \
+	FLAT_TOP_SPEF=$(CHECKS)/inputs/dac_backend/dac_backend.$(2).spef \
+	FLAT_PARTITION_SPEF=$(CHECKS)/inputs/dac_channel/dac_channel.$(2).spef \
+	FLAT_TOP_SDC=constraints/dac_backend.func.sdc FLAT_PARTITION_SDC=constraints/dac_channel.func.sdc $(4) \
+	timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
+	  > $(1).log 2>&1
+endef
+
+.PHONY: flat-timing flat-timing-case region-table
+flat-timing: check-inputs-dac_channel check-inputs-dac_backend
+	@echo "flat-timing: slow and fast corners, parasitics $(flat_parasitics)"
+	rm -rf $(CHECKS)/flat
+	mkdir -p $(CHECKS)/flat
+	( $(call run_flat,$(CHECKS)/flat/slow,slow,$(SS_LIBS)) && echo 0 > $(CHECKS)/flat/slow.status \
+	  || echo $$? > $(CHECKS)/flat/slow.status ) & \
+	( $(call run_flat,$(CHECKS)/flat/fast,fast,$(FF_LIBS)) && echo 0 > $(CHECKS)/flat/fast.status \
+	  || echo $$? > $(CHECKS)/flat/fast.status ) & \
+	wait
+	@for corner in slow fast; do \
+	  grep "^flat_timing:" $(CHECKS)/flat/$$corner.log; \
+	  cat $(CHECKS)/flat/$$corner/summary.txt $(CHECKS)/flat/$$corner/cclk.txt 2>/dev/null || echo "flat-timing: no summary at $$corner"; \
+	done
+	@test "$$(cat $(CHECKS)/flat/slow.status)" = 0 && test "$$(cat $(CHECKS)/flat/fast.status)" = 0
+
+flat-timing-case: check-inputs-dac_channel check-inputs-dac_backend
+	@echo "flat-timing-case: cclk at 700 ps in one partition must fail"
+	rm -rf $(CHECKS)/flat_case
+	mkdir -p $(CHECKS)/flat_case
+	if $(call run_flat,$(CHECKS)/flat_case/slow,slow,$(SS_LIBS),FLAT_CASE=tests/cases/flat_timing_late_partition.tcl); then \
+	  echo "flat-timing-case: the late partition clock passed" >&2; exit 1; fi
+	grep -E "FAIL (boundary_in_hold_ps|cclk_insertion_ps|cclk_skew_ps)" $(CHECKS)/flat_case/slow/summary.txt
+	@echo "flat-timing-case: the late partition clock was refused"
+
+# The dclk regions come from the partition timed alone from its pins, the cclk rows from flat timing.
+region-table: check-inputs-dac_channel check-inputs-dac_backend
+	@echo "region-table: partition and flat sessions at the slow and fast corners"
+	rm -rf $(CHECKS)/regions
+	mkdir -p $(CHECKS)/regions
+	@for corner in slow fast; do \
+	  case $$corner in slow) libs="$(SS_LIBS)";; *) libs="$(FF_LIBS)";; esac; \
+	  REGION_CORNER=$$corner REGION_STAGE=$$(cat $(CHECKS)/inputs/dac_channel/dac_channel.stage) \
+	  REGION_OUT=$(CHECKS)/regions/dac_channel_$$corner.tsv REGION_LIBS="$$libs" \
+	  REGION_NETLIST=$(CHECKS)/inputs/dac_channel/dac_channel.v \
+	  REGION_SPEF=$(CHECKS)/inputs/dac_channel/dac_channel.$$corner.spef REGION_SDC=constraints/dac_channel.func.sdc \
+	  timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/partition_clocks.tcl \
+	    > $(CHECKS)/regions/dac_channel_$$corner.log 2>&1 & \
+	done; wait
+	( $(call run_flat,$(CHECKS)/regions/flat_slow,slow,$(SS_LIBS)) ) & \
+	( $(call run_flat,$(CHECKS)/regions/flat_fast,fast,$(FF_LIBS)) ) & \
+	wait
+	$(PYTHON) scripts/region_table.py --out $(CHECKS)/regions/region_table.txt \
+	  --note "Parasitics: dac_channel $$(cat $(CHECKS)/inputs/dac_channel/dac_channel.parasitics), dac_backend $$(cat $(CHECKS)/inputs/dac_backend/dac_backend.parasitics)." \
+	  --measurements \
+	  $(CHECKS)/regions/dac_channel_slow.tsv $(CHECKS)/regions/dac_channel_fast.tsv \
+	  $(CHECKS)/regions/flat_slow/regions.tsv $(CHECKS)/regions/flat_fast/regions.tsv
+
+.PHONY: region-table-case
+region-table-case: check-inputs-dac_channel
+	@echo "region-table-case: trim code registers clocked 400 ps late must fail"
+	rm -rf $(CHECKS)/regions_case
+	mkdir -p $(CHECKS)/regions_case
+	REGION_CORNER=slow REGION_STAGE=$$(cat $(CHECKS)/inputs/dac_channel/dac_channel.stage) \
+	REGION_OUT=$(CHECKS)/regions_case/dac_channel_slow.tsv REGION_LIBS="$(SS_LIBS)" \
+	REGION_NETLIST=$(CHECKS)/inputs/dac_channel/dac_channel.v REGION_SPEF=$(CHECKS)/inputs/dac_channel/dac_channel.slow.spef \
+	REGION_SDC=constraints/dac_channel.func.sdc REGION_CASE=tests/cases/region_table_late_trim_codes.tcl \
+	timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/partition_clocks.tcl \
+	  > $(CHECKS)/regions_case/dac_channel_slow.log 2>&1
+	if $(PYTHON) scripts/region_table.py --out $(CHECKS)/regions_case/region_table.txt \
+	  --measurements $(CHECKS)/regions_case/dac_channel_slow.tsv > $(CHECKS)/regions_case/region_table.log; then \
+	  echo "region-table-case: the late trim codes passed" >&2; exit 1; fi
+	grep "FAIL trim codes at slow: insertion" $(CHECKS)/regions_case/region_table.log
+	@echo "region-table-case: the late trim codes were refused"
