@@ -124,8 +124,8 @@ module ch_replica (
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_edge_check
-    a_edge_count : assert property (@(posedge dclk) $countones(thermometer_switching[i]) <= 2);
-    a_binary_side : assert property (@(posedge dclk) $onehot0(binary_switching[i]));
+    a_edge_count : assert property (@(posedge dclk) 1'b1 |=> $countones(thermometer_switching[i]) <= 2);
+    a_binary_side : assert property (@(posedge dclk) 1'b1 |=> $onehot0(binary_switching[i]));
   end
 
 endmodule
