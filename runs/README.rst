@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures are at the slow corner with 5% OCV and
+30 ps of setup uncertainty, as the flow's own timer reads them, unless the row names the sign-off command.
+Placement rows have ideal clocks. The commit is the one whose files the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - Trial synthesis, NUM_ACC 64
+     - 4c6d301
+     - dac_channel
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42,957
+     - 5,915
+   * - Trial synthesis, NUM_ACC 32
+     - 4c6d301
+     - dac_channel
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,176
+     - 4,559
+   * - First placement
+     - 1c29b78
+     - dac_channel
+     - detailed placement
+     - -53.5
+     - -948.9
+     - 23.3
+     - n/a
+     - n/a
+     - 36,128
+     - 5,399
+   * - First placement
+     - 1c29b78
+     - dac_backend
+     - detailed placement
+     - -24.3
+     - -36.9
+     - -6.1
+     - n/a
+     - n/a
+     - 30,929
+     - 50,716
+   * - Placement after the lap check
+     - 3ccec04
+     - dac_channel
+     - detailed placement
+     - -9.7
+     - -24.3
+     - 24.3
+     - n/a
+     - n/a
+     - 36,214
+     - 5,399
+
+Records:
+
+- `Trial synthesis and the choice of NUM_ACC <trial-synthesis.rst>`_
