@@ -59,10 +59,31 @@ dac_channel_PICTURE_RESOLUTION := 0.08
 dac_backend_PICTURE_RESOLUTION := 0.25
 
 # --------------------------------------------------------------------------------------------------
+# content stamps: build/stamps/NAME.sha
+#
+# Each stage depends on the stamp of its inputs, which is written again only when their content or
+# their list changes. A fresh checkout, or a file saved with no change, then redoes no stage. A
+# missing input stops make here.
+
+.PHONY: FORCE
+FORCE:
+
+stamp = $(BUILD)/stamps/$(1).sha
+
+define stamp_rule
+$(BUILD)/stamps/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp $(1): inputs changed"; fi
+endef
+
+# --------------------------------------------------------------------------------------------------
 # synthesis: build/LEVEL/synth/LEVEL.v and LEVEL.sdc, the stages for equivalence, reports
 
 define synth_rules
-$(BUILD)/$(1)/synth/$(1).v: $$($(1)_FILES) constraints/$(1).func.sdc tools/synth.tcl
+$$(eval $$(call stamp_rule,synth-$(1),$$($(1)_FILES) constraints/$(1).func.sdc tools/synth.tcl))
+
+$(BUILD)/$(1)/synth/$(1).v: $$(call stamp,synth-$(1))
 	@echo "synth-$(1): gatesyn on $$(words $$($(1)_FILES)) files"
 	rm -rf $(BUILD)/$(1)/synth
 	mkdir -p $(BUILD)/$(1)/synth
@@ -102,8 +123,10 @@ $(1)_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/synth/$(1).v $$($(1)_NEEDS) $(wildcard flow/$(1)/*) \
-  $(PLACE_COMMON) constraints/$(1).func.sdc
+$$(eval $$(call stamp_rule,place-$(1),$(BUILD)/$(1)/synth/$(1).v $$($(1)_NEEDS) $(wildcard flow/$(1)/*) \
+  $(PLACE_COMMON) constraints/$(1).func.sdc))
+
+$(BUILD)/$(1)/place/$(1).def: $$(call stamp,place-$(1))
 	@echo "place-$(1): floorplan, power grid, scan, global and detailed placement"
 	rm -rf $$($(1)_WORK) $(BUILD)/$(1)/place
 	mkdir -p $$($(1)_RESULTS) $(BUILD)/$(1)/place
@@ -157,9 +180,11 @@ dac_backend_PORT_BUSES := ing_data 384 pkt_data 32 sts_data 32
 dac_backend_PORT_BITS := ing_sysref pkt_valid pkt_ready sts_valid
 
 define route_rules
-$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/place/$(1).def $$($(1)_ROUTE_NEEDS) \
+$$(eval $$(call stamp_rule,route-$(1),$(BUILD)/$(1)/place/$(1).def $$($(1)_ROUTE_NEEDS) \
   $(wildcard flow/$(1)/*) $(filter-out flow/common/write_views.tcl,$(wildcard flow/common/*)) \
-  constraints/$(1).func.sdc
+  constraints/$(1).func.sdc))
+
+$(BUILD)/$(1)/final/$(1).def: $$(call stamp,route-$(1))
 	@echo "route-$(1): clock tree and global routing"
 	rm -rf $(BUILD)/$(1)/final
 	mkdir -p $(BUILD)/$(1)/final
@@ -223,7 +248,10 @@ slow_LIBS := $(SS_LIBS)
 fast_LIBS := $(FF_LIBS)
 typical_LIBS := $(TT_LIBS)
 
-$(PARTITION_VIEWS)/dac_channel.lef: $(BUILD)/dac_channel/final/dac_channel.def flow/common/write_views.tcl
+$(eval $(call stamp_rule,views-dac_channel,$(BUILD)/dac_channel/final/dac_channel.def flow/common/write_views.tcl \
+  constraints/dac_channel.func.sdc))
+
+$(PARTITION_VIEWS)/dac_channel.lef: $(call stamp,views-dac_channel)
 	@echo "views-dac_channel: abstract and timing views from $(notdir $(VIEW_DB))"
 	rm -rf $(PARTITION_VIEWS)
 	mkdir -p $(PARTITION_VIEWS)
@@ -249,7 +277,9 @@ views-dac_channel: $(PARTITION_VIEWS)/dac_channel.lef
 # proved at its own level. Only exit 0 passes, and only then is equiv/passed written.
 
 define equiv_rules
-$(BUILD)/$(1)/equiv/passed: $(BUILD)/$(1)/place/$(1).def
+$$(eval $$(call stamp_rule,equiv-$(1),$(BUILD)/$(1)/place/$(1).def $$($(1)_FILES) tools/equiv_job.py tools/drop_port.py))
+
+$(BUILD)/$(1)/equiv/passed: $$(call stamp,equiv-$(1))
 	@echo "equiv-$(1): reference from the RTL"
 	rm -rf $(BUILD)/$(1)/equiv
 	mkdir -p $(BUILD)/$(1)/equiv/in
