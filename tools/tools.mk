@@ -237,36 +237,45 @@ $(eval $(call route_rules,dac_channel))
 $(eval $(call route_rules,dac_backend))
 
 # --------------------------------------------------------------------------------------------------
-# partition views for the top: build/dac_channel/views/dac_channel.lef and a Liberty view a corner
+# abstract and timing views of a routed level: build/LEVEL/views/LEVEL.lef, LEVEL.def and a Liberty
+# view a corner
 #
 # Each view is written in a session of its own, from the SDC without driving cells, from the routed
-# database with its clock tree and extracted parasitics.
+# database with its clock tree and extracted parasitics. The partition's views serve the top's layout,
+# the top's the chip's.
 
-VIEW_DB ?= $(dac_channel_RESULTS)/6_final.odb
-VIEW_SPEF ?= $(dac_channel_RESULTS)/6_final.spef
-slow_LIBS := $(SS_LIBS)
-fast_LIBS := $(FF_LIBS)
-typical_LIBS := $(TT_LIBS)
+dac_channel_VIEW_CLOSED := M1 M2 M3 M4 M5 M6
+dac_backend_VIEW_CLOSED := M1 M2 M3 M4 M5 M6
+dac_channel_VIEW_BLOAT := 1
+dac_backend_VIEW_BLOAT := 0
 
-$(eval $(call stamp_rule,views-dac_channel,$(BUILD)/dac_channel/final/dac_channel.def flow/common/write_views.tcl \
-  constraints/dac_channel.func.sdc))
+define views_rules
+$$(eval $$(call stamp_rule,views-$(1),$(BUILD)/$(1)/final/$(1).def flow/common/write_views.tcl \
+  constraints/$(1).func.sdc))
 
-$(PARTITION_VIEWS)/dac_channel.lef: $(call stamp,views-dac_channel)
-	@echo "views-dac_channel: abstract and timing views from $(notdir $(VIEW_DB))"
-	rm -rf $(PARTITION_VIEWS)
-	mkdir -p $(PARTITION_VIEWS)
+$(BUILD)/$(1)/views/$(1).lef: $$(call stamp,views-$(1))
+	@echo "views-$(1): abstract and timing views from 6_final.odb"
+	rm -rf $(BUILD)/$(1)/views
+	mkdir -p $(BUILD)/$(1)/views
 	@for corner in slow fast typical; do \
-	  case $$corner in slow) libs="$(slow_LIBS)";; fast) libs="$(fast_LIBS)";; *) libs="$(typical_LIBS)";; esac; \
-	  echo "views-dac_channel: $$corner"; \
-	  SDC_USE=view LEVEL=dac_channel VIEW_OUT=$(PARTITION_VIEWS) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
-	  VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) LEVEL_SDC=constraints/dac_channel.func.sdc PLATFORM_DIR=$(ASAP7) \
+	  case $$$$corner in slow) libs="$(SS_LIBS) $$(call $(1)_CORNER_MACROS,slow)";; \
+	    fast) libs="$(FF_LIBS) $$(call $(1)_CORNER_MACROS,fast)";; *) libs="$(TT_LIBS) $$(call $(1)_CORNER_MACROS,typical)";; esac; \
+	  echo "views-$(1): $$$$corner"; \
+	  SDC_USE=view LEVEL=$(1) VIEW_OUT=$(BUILD)/$(1)/views VIEW_CORNER=$$$$corner VIEW_LIBS="$$$$libs" \
+	  VIEW_DB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	  VIEW_CLOSED_LAYERS="$$($(1)_VIEW_CLOSED)" VIEW_BLOAT=$$($(1)_VIEW_BLOAT) \
+	  LEVEL_SDC=constraints/$(1).func.sdc PLATFORM_DIR=$(ASAP7) \
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/write_views.tcl \
-	    > $(PARTITION_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	    > $(BUILD)/$(1)/views/$$$$corner.log 2>&1 || { tail -5 $(BUILD)/$(1)/views/$$$$corner.log; exit 1; }; \
 	done
-	@echo "views-dac_channel: wrote $(PARTITION_VIEWS)"
+	@echo "views-$(1): wrote $(BUILD)/$(1)/views"
 
-.PHONY: views-dac_channel
-views-dac_channel: $(PARTITION_VIEWS)/dac_channel.lef
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+endef
+
+$(eval $(call views_rules,dac_channel))
+$(eval $(call views_rules,dac_backend))
 
 # --------------------------------------------------------------------------------------------------
 # equivalence of the placed netlist with the RTL: build/LEVEL/equiv/report.json and passed
