@@ -6,7 +6,7 @@ BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test bench mutants early vectors model-test check-floorplan signoff views clean
+.PHONY: all test bench mutants early vectors model-test check-floorplan signoff handoff clean
 all: test
 
 # tool-specific rules: synthesis, layout stages, equivalence, simulator runs
@@ -49,6 +49,31 @@ check-floorplan: $(BUILD)/dac_channel/place/dac_channel.def
 	  echo "check-floorplan: the bad setting passed" >&2; exit 1; fi
 	grep -q "FAIL MAX_ROUTING_LAYER is M7" $(BUILD)/dac_channel/place/check_bad.log
 	@echo "check-floorplan: the bad setting was refused"
+
+# every level from the sources to GDS, the sign-off command at each level, then the project's checks
+# A failing step does not stop the later ones, and the target fails at the end if any step failed.
+signoff:
+	status=0; \
+	$(MAKE) route-dac_channel views-dac_channel || status=1; \
+	$(SIGNOFF) run signoff/dac_channel.toml --out $(BUILD)/signoff/dac_channel || status=1; \
+	$(MAKE) route-dac_backend views-dac_backend || status=1; \
+	$(SIGNOFF) run signoff/dac_backend.toml --out $(BUILD)/signoff/dac_backend || status=1; \
+	$(MAKE) -k checks checks-cases || status=1; \
+	echo "signoff: exit status $$status"; \
+	exit $$status
+
+# hand-off views of both levels: GDS, LEF, DEF, Liberty a corner, netlist, SPEF and SDC a mode
+HANDOFF := $(BUILD)/handoff
+handoff: views-dac_channel views-dac_backend
+	rm -rf $(HANDOFF)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.def $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/views/$${level}_slow.lib $(BUILD)/$$level/views/$${level}_fast.lib $(BUILD)/$$level/views/$${level}_typical.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@echo "handoff: wrote $(HANDOFF)"; ls -l $(HANDOFF)/*
 
 # the landing test: what CI runs
 test: model-test bench place-dac_channel equiv-dac_channel synth-dac_backend early check-floorplan

@@ -2,8 +2,8 @@
 # Times in ps, capacitance in fF (the ASAP7 library units). Each channel partition u_ch0 to u_ch3 is
 # a hardened block, timed here by its own view.
 
-# SDC_USE picks the reading: signoff (default) or layout (scan_en left free so that repair sees the
-# shift paths).
+# SDC_USE picks the reading: signoff (default), layout (scan_en left free so that repair sees the
+# shift paths) or view (no driving cells, for the timing views handed to the chip).
 set sdc_use signoff
 if {[info exists ::env(SDC_USE)]} {
   set sdc_use $::env(SDC_USE)
@@ -36,8 +36,11 @@ if {$sdc_use ne "layout"} {
 }
 
 # port loads and drivers
+# Timing views are written without driving cells, because a driver on the clock port adds its delay to every arc of a view.
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {$sdc_use ne "view"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # ingress, packet and status lanes, against the mean arrival at the cclk registers
 source /opt/signoff/sdc.tcl

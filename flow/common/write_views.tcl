@@ -28,15 +28,21 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 }
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 
-# abstract, once, from the slow session
-# Every layer up to M6 is closed over the core, whatever it carries, so the top routes over the
-# partition on M7 alone.
+# abstract and DEF, once, from the slow session
+# In a partition every layer up to M6 is closed over the core, whatever it carries, so the top routes
+# over it on M7 alone. The top closes M1 to M6 too and shows its M7 as drawn, so that the reserved
+# stripes stay open to the chip's routes.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
+  write_def $out/$level.def
   set core [$block getCoreArea]
-  foreach layer {M1 M2 M3 M4 M5 M6} {
+  foreach layer $::env(VIEW_CLOSED_LAYERS) {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
       [$core xMin] [$core yMin] [$core xMax] [$core yMax]
   }
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  if {$::env(VIEW_BLOAT) eq "1"} {
+    write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  } else {
+    write_abstract_lef $out/$level.lef
+  }
 }
