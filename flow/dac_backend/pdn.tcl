@@ -19,9 +19,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # only through M7. The pair takes about 11% of the M7 tracks.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 
-# M8 and M9 mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M8 and M9 mesh, a pair every 7.2 um
+# The chip feeds the block through bumps about 43 um apart, and with a pair every 21.6 um the spread
+# from each bump through M9 and M8 doubled the drop in the north band. Both layers carry nothing else.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 2.0
 
 # vias
 # pdngen's default via arrays between M6 and M7 stand closer than V6 spacing allows, and those between

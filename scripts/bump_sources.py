@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Supply feed points of the top under the chip's bump array"""
+
+import argparse
+import re
+import sys
+
+
+def read_straps(def_path, layer, width):
+    """Return {net: sorted x centers} of the vertical supply straps on one layer."""
+    straps = {}
+    net = None
+    inside = False
+    pattern = re.compile(
+        r"%s %d \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)" % (layer, width))
+    units = 1000
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if line.startswith("SPECIALNETS"):
+                inside = True
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            if not inside:
+                continue
+            name = re.match(r"\s*- (\S+)", line)
+            if name:
+                net = name.group(1)
+            shape = pattern.search(line)
+            if shape and shape.group(1) == shape.group(3):
+                straps.setdefault(net, set()).add(int(shape.group(1)) / units)
+    return {key: sorted(value) for key, value in straps.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--layer", default="M9")
+    parser.add_argument("--width-nm", type=int, default=1600)
+    parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
+    parser.add_argument("--column-pitch", type=float, required=True)
+    parser.add_argument("--rows", type=float, nargs="+", required=True)
+    parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--points", type=int, default=5)
+    args = parser.parse_args()
+
+    straps = read_straps(args.def_path, args.layer, args.width_nm)
+    for net in args.nets:
+        if not straps.get(net):
+            sys.exit("bump_sources: FAIL no %s strap of %s on %s" % (args.layer, net, args.def_path))
+
+    # place bump columns on strap pairs, one column every column pitch, rails alternating by row and column
+    first, second = args.nets
+    pairs = [(a + b) / 2 for a, b in zip(straps[first], straps[second])]
+    pair_pitch = pairs[1] - pairs[0]
+    step = max(1, round(args.column_pitch / pair_pitch))
+    columns = pairs[::step]
+
+    sources = {first: [], second: []}
+    half = args.pad / 2
+    offsets = [(-half + half / args.points) + i * args.pad / args.points for i in range(args.points)]
+    for row, y in enumerate(args.rows):
+        for column, x in enumerate(columns):
+            net = args.nets[(row + column) % 2]
+            under = [s for s in straps[net] if abs(s - x) <= half]
+            if not under:
+                sys.exit("bump_sources: FAIL no strap of %s under the bump at (%.2f, %.2f)" % (net, x, y))
+            for strap in under:
+                for offset in offsets:
+                    sources[net].append((strap, round(y + offset, 3)))
+
+    # print the TOML lines
+    bumps = len(args.rows) * len(columns)
+    print("# %d bumps, %s and %s alternating, a %.1f um pad each, %d feed points on each %s strap under a pad"
+          % (bumps, first, second, args.pad, args.points, args.layer))
+    for net in args.nets:
+        points = ", ".join('["%s", %.3f, %.3f]' % (args.layer, x, y) for x, y in sources[net])
+        print("sources.%s = [%s]" % (net, points))
+
+
+if __name__ == "__main__":
+    main()
