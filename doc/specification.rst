@@ -728,7 +728,39 @@ the partitions by their full footprint:
    core at 52%         80,930 um2   against a die of 540 x 154 = 83,160 um2
 
 The core may thus lie about 1.6 um inside the die on every side. The outline is set again at RTL freeze from the
-areas measured at the first placement.
+measured areas.
+
+Outline at RTL freeze
+---------------------
+
+The areas below are measured on the routed layouts by the level counts script (cells with taps and the clock
+tree, fill and decap left out). The partition keeps its width of 132.624 um of core, which its south pins need,
+and takes its height from 58% utilization. Its core lies 1.08 um inside the die on every side.
+
+.. code-block:: text
+
+   partition cells             5,716 um2
+   core at 58%                 9,855 um2
+   core height                 9,855 / 132.624 = 74.3 um, 275 rows of 0.27 um = 74.25 um
+   core                        132.624 x 74.25 = 9,847 um2 (58.0%)
+   die                         134.784 x 76.41 um = 10,299 um2
+
+The top's core width is the four partitions and three 8.208 um channels, 4 x 134.784 + 3 x 8.208 = 563.76 um,
+and its height follows from 52% utilization with the partitions counted by this footprint:
+
+.. code-block:: text
+
+   top cells                   4,992 um2
+   SRAMs                       4,682 um2
+   partitions                 41,196 um2   (4 x 134.784 x 76.41)
+   total                      50,870 um2
+   core at 52%                97,827 um2
+   core height                97,827 / 563.76 = 173.5 um
+   die                        (563.76 + 2 x 8.64) x (173.5 + 2 x 1.08) = 581.04 x 175.7 um = 102,060 um2
+
+The die is thus 3.3 times as wide as tall. The routed layouts of this release keep the earlier outlines, a
+partition of 134.784 x 78.3 um at 56.6% and a top of 581.04 x 174.96 um at 53.3%, which lie within the routed
+ranges of the utilization targets.
 
 Partitions
 ----------

@@ -10,13 +10,14 @@ COUNT_LEFS = $(COUNT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(COUNT_PLATFORM)/lef/fakeregfile_64x64.lef $(COUNT_PLATFORM)/lef/fakeram_256x64.lef \
   $(BUILD)/dac_channel/views/dac_channel.lef
 
-# the routed DEF of a level once it exists, else the placed one, unless LEVEL_COUNT_DEF names one
+# the hand-off DEF of a level once it exists, which carries the routing blockages, else the routed
+# DEF, else the placed one, unless LEVEL_COUNT_DEF names one
 dac_channel_COUNT_DEF ?=
 dac_backend_COUNT_DEF ?=
 dac_channel_COUNT_STAGE ?=
 dac_backend_COUNT_STAGE ?=
-count_def = $(or $($(1)_COUNT_DEF),$(if $(wildcard $(BUILD)/$(1)/final/$(1).def),$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/place/$(1).def))
-count_stage = $(or $($(1)_COUNT_STAGE),$(if $(wildcard $(BUILD)/$(1)/final/$(1).def),routed,placed))
+count_def = $(or $($(1)_COUNT_DEF),$(firstword $(wildcard $(BUILD)/$(1)/views/$(1).def $(BUILD)/$(1)/final/$(1).def) $(BUILD)/$(1)/place/$(1).def))
+count_stage = $(or $($(1)_COUNT_STAGE),$(if $(wildcard $(BUILD)/$(1)/views/$(1).def $(BUILD)/$(1)/final/$(1).def),routed,placed))
 
 .PHONY: level-counts level-counts-case
 level-counts:
