@@ -6,7 +6,7 @@ BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test bench mutants early vectors model-test check-floorplan signoff handoff clean
+.PHONY: all test bench mutants coverage early vectors model-test check-floorplan signoff handoff clean
 all: test
 
 # tool-specific rules: synthesis, layout stages, equivalence, simulator runs
@@ -31,6 +31,11 @@ bench:
 mutants:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out $(BUILD)/signoff/$$level.mutants; \
+	done
+
+coverage:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage --out $(BUILD)/signoff/$$level.coverage; \
 	done
 
 # constraints and taps before routing: the partition on its placed DEF, the top on its netlist
@@ -76,7 +81,7 @@ handoff: views-dac_channel views-dac_backend
 	@echo "handoff: wrote $(HANDOFF)"; ls -l $(HANDOFF)/*
 
 # the landing test: what CI runs
-test: model-test bench place-dac_channel equiv-dac_channel synth-dac_backend early check-floorplan
+test: model-test bench mutants coverage place-dac_channel equiv-dac_channel synth-dac_backend early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/*

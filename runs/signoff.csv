@@ -1,4 +1,21 @@
 name,figure,value
+dac_backend,bench_latency_cycles,9
+dac_backend,bench_latency_spread_cycles,0
+dac_backend,bench_samples_per_cycle,8
+dac_backend,bench_windows_per_sweep,4
+dac_backend,cell_area_um2,4765.88
+dac_backend,core_area_um2,97417.7
+dac_backend,die_area_um2,101659
+dac_backend,excepted_endpoints,52
+dac_backend,exceptions,10
+dac_backend,hold_slack_ns,0.014711
+dac_backend,max_delays_ns,1
+dac_backend,period_ns,1
+dac_backend,power_mw,158.457
+dac_backend,setup_slack_ns,0.022176
+dac_backend,synth_cells,20711
+dac_backend,timed_endpoints,32232
+dac_backend,wire_length_um,283085
 dac_channel,bench_latency_cycles,9
 dac_channel,bench_latency_spread_cycles,0
 dac_channel,bench_samples_per_cycle,8

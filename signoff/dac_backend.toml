@@ -71,3 +71,19 @@ from = ["dclk0_rst_n", "dclk1_rst_n", "dclk2_rst_n", "dclk3_rst_n"]
 to = ["u_chif0.u_reset_sync.stage1", "u_chif1.u_reset_sync.stage1", "u_chif2.u_reset_sync.stage1", "u_chif3.u_reset_sync.stage1"]
 modes = ["func"]
 reason = "each channel's dclk reset pin, synchronized into cclk as the channel-in-reset flag of its interface"
+
+# the reset pins also go straight to each partition's own reset pins, synchronized inside the partition
+[[crossing]]
+scheme = "other"
+from = ["cclk_rst_n"]
+to = ["u_ch*.cclk_rst_n"]
+modes = ["func"]
+reason = "the partition synchronizes its cclk reset into both of its domains, which its own crossing check covers"
+
+[[crossing]]
+scheme = "other"
+from = ["dclk0_rst_n", "dclk1_rst_n", "dclk2_rst_n", "dclk3_rst_n"]
+to = ["u_ch*.dclk_rst_n"]
+modes = ["func"]
+reason = "the partition synchronizes its dclk reset into both of its domains, which its own crossing check covers"
+
