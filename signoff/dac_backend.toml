@@ -15,12 +15,12 @@ modes = ["func"]
 output_ns = [0.0, 0.5]
 
 # supply feed points under the chip's bumps on M9, as the integration notes give them
-# Written by scripts/bump_sources.py --def build/dac_backend/final/dac_backend.def --column-pitch 43.2
-# --rows 21.87 65.61 109.35 153.09
+# Written by scripts/bump_sources.py --def build/dac_backend/final/dac_backend.def --column-pitch 36
+# --rows 17.5 52.5 87.5 122.5 157.5
 [power]
-# 52 bumps, VDD and VSS alternating, a 16.0 um pad each, 5 feed points on each M9 strap under a pad
-sources.VDD = [["M9", 13.840, 15.470], ["M9", 13.840, 18.670], ["M9", 13.840, 21.870], ["M9", 13.840, 25.070], ["M9", 13.840, 28.270], ["M9", 93.040, 15.470], ["M9", 93.040, 18.670], ["M9", 93.040, 21.870], ["M9", 93.040, 25.070], ["M9", 93.040, 28.270], ["M9", 100.240, 15.470], ["M9", 100.240, 18.670], ["M9", 100.240, 21.870], ["M9", 100.240, 25.070], ["M9", 100.240, 28.270], ["M9", 179.440, 15.470], ["M9", 179.440, 18.670], ["M9", 179.440, 21.870], ["M9", 179.440, 25.070], ["M9", 179.440, 28.270], ["M9", 186.640, 15.470], ["M9", 186.640, 18.670], ["M9", 186.640, 21.870], ["M9", 186.640, 25.070], ["M9", 186.640, 28.270], ["M9", 265.840, 15.470], ["M9", 265.840, 18.670], ["M9", 265.840, 21.870], ["M9", 265.840, 25.070], ["M9", 265.840, 28.270], ["M9", 273.040, 15.470], ["M9", 273.040, 18.670], ["M9", 273.040, 21.870], ["M9", 273.040, 25.070], ["M9", 273.040, 28.270], ["M9", 352.240, 15.470], ["M9", 352.240, 18.670], ["M9", 352.240, 21.870], ["M9", 352.240, 25.070], ["M9", 352.240, 28.270], ["M9", 359.440, 15.470], ["M9", 359.440, 18.670], ["M9", 359.440, 21.870], ["M9", 359.440, 25.070], ["M9", 359.440, 28.270], ["M9", 438.640, 15.470], ["M9", 438.640, 18.670], ["M9", 438.640, 21.870], ["M9", 438.640, 25.070], ["M9", 438.640, 28.270], ["M9", 445.840, 15.470], ["M9", 445.840, 18.670], ["M9", 445.840, 21.870], ["M9", 445.840, 25.070], ["M9", 445.840, 28.270], ["M9", 525.040, 15.470], ["M9", 525.040, 18.670], ["M9", 525.040, 21.870], ["M9", 525.040, 25.070], ["M9", 525.040, 28.270], ["M9", 532.240, 15.470], ["M9", 532.240, 18.670], ["M9", 532.240, 21.870], ["M9", 532.240, 25.070], ["M9", 532.240, 28.270], ["M9", 49.840, 59.210], ["M9", 49.840, 62.410], ["M9", 49.840, 65.610], ["M9", 49.840, 68.810], ["M9", 49.840, 72.010], ["M9", 57.040, 59.210], ["M9", 57.040, 62.410], ["M9", 57.040, 65.610], ["M9", 57.040, 68.810], ["M9", 57.040, 72.010], ["M9", 136.240, 59.210], ["M9", 136.240, 62.410], ["M9", 136.240, 65.610], ["M9", 136.240, 68.810], ["M9", 136.240, 72.010], ["M9", 143.440, 59.210], ["M9", 143.440, 62.410], ["M9", 143.440, 65.610], ["M9", 143.440, 68.810], ["M9", 143.440, 72.010], ["M9", 222.640, 59.210], ["M9", 222.640, 62.410], ["M9", 222.640, 65.610], ["M9", 222.640, 68.810], ["M9", 222.640, 72.010], ["M9", 229.840, 59.210], ["M9", 229.840, 62.410], ["M9", 229.840, 65.610], ["M9", 229.840, 68.810], ["M9", 229.840, 72.010], ["M9", 309.040, 59.210], ["M9", 309.040, 62.410], ["M9", 309.040, 65.610], ["M9", 309.040, 68.810], ["M9", 309.040, 72.010], ["M9", 316.240, 59.210], ["M9", 316.240, 62.410], ["M9", 316.240, 65.610], ["M9", 316.240, 68.810], ["M9", 316.240, 72.010], ["M9", 395.440, 59.210], ["M9", 395.440, 62.410], ["M9", 395.440, 65.610], ["M9", 395.440, 68.810], ["M9", 395.440, 72.010], ["M9", 402.640, 59.210], ["M9", 402.640, 62.410], ["M9", 402.640, 65.610], ["M9", 402.640, 68.810], ["M9", 402.640, 72.010], ["M9", 481.840, 59.210], ["M9", 481.840, 62.410], ["M9", 481.840, 65.610], ["M9", 481.840, 68.810], ["M9", 481.840, 72.010], ["M9", 489.040, 59.210], ["M9", 489.040, 62.410], ["M9", 489.040, 65.610], ["M9", 489.040, 68.810], ["M9", 489.040, 72.010], ["M9", 13.840, 102.950], ["M9", 13.840, 106.150], ["M9", 13.840, 109.350], ["M9", 13.840, 112.550], ["M9", 13.840, 115.750], ["M9", 93.040, 102.950], ["M9", 93.040, 106.150], ["M9", 93.040, 109.350], ["M9", 93.040, 112.550], ["M9", 93.040, 115.750], ["M9", 100.240, 102.950], ["M9", 100.240, 106.150], ["M9", 100.240, 109.350], ["M9", 100.240, 112.550], ["M9", 100.240, 115.750], ["M9", 179.440, 102.950], ["M9", 179.440, 106.150], ["M9", 179.440, 109.350], ["M9", 179.440, 112.550], ["M9", 179.440, 115.750], ["M9", 186.640, 102.950], ["M9", 186.640, 106.150], ["M9", 186.640, 109.350], ["M9", 186.640, 112.550], ["M9", 186.640, 115.750], ["M9", 265.840, 102.950], ["M9", 265.840, 106.150], ["M9", 265.840, 109.350], ["M9", 265.840, 112.550], ["M9", 265.840, 115.750], ["M9", 273.040, 102.950], ["M9", 273.040, 106.150], ["M9", 273.040, 109.350], ["M9", 273.040, 112.550], ["M9", 273.040, 115.750], ["M9", 352.240, 102.950], ["M9", 352.240, 106.150], ["M9", 352.240, 109.350], ["M9", 352.240, 112.550], ["M9", 352.240, 115.750], ["M9", 359.440, 102.950], ["M9", 359.440, 106.150], ["M9", 359.440, 109.350], ["M9", 359.440, 112.550], ["M9", 359.440, 115.750], ["M9", 438.640, 102.950], ["M9", 438.640, 106.150], ["M9", 438.640, 109.350], ["M9", 438.640, 112.550], ["M9", 438.640, 115.750], ["M9", 445.840, 102.950], ["M9", 445.840, 106.150], ["M9", 445.840, 109.350], ["M9", 445.840, 112.550], ["M9", 445.840, 115.750], ["M9", 525.040, 102.950], ["M9", 525.040, 106.150], ["M9", 525.040, 109.350], ["M9", 525.040, 112.550], ["M9", 525.040, 115.750], ["M9", 532.240, 102.950], ["M9", 532.240, 106.150], ["M9", 532.240, 109.350], ["M9", 532.240, 112.550], ["M9", 532.240, 115.750], ["M9", 49.840, 146.690], ["M9", 49.840, 149.890], ["M9", 49.840, 153.090], ["M9", 49.840, 156.290], ["M9", 49.840, 159.490], ["M9", 57.040, 146.690], ["M9", 57.040, 149.890], ["M9", 57.040, 153.090], ["M9", 57.040, 156.290], ["M9", 57.040, 159.490], ["M9", 136.240, 146.690], ["M9", 136.240, 149.890], ["M9", 136.240, 153.090], ["M9", 136.240, 156.290], ["M9", 136.240, 159.490], ["M9", 143.440, 146.690], ["M9", 143.440, 149.890], ["M9", 143.440, 153.090], ["M9", 143.440, 156.290], ["M9", 143.440, 159.490], ["M9", 222.640, 146.690], ["M9", 222.640, 149.890], ["M9", 222.640, 153.090], ["M9", 222.640, 156.290], ["M9", 222.640, 159.490], ["M9", 229.840, 146.690], ["M9", 229.840, 149.890], ["M9", 229.840, 153.090], ["M9", 229.840, 156.290], ["M9", 229.840, 159.490], ["M9", 309.040, 146.690], ["M9", 309.040, 149.890], ["M9", 309.040, 153.090], ["M9", 309.040, 156.290], ["M9", 309.040, 159.490], ["M9", 316.240, 146.690], ["M9", 316.240, 149.890], ["M9", 316.240, 153.090], ["M9", 316.240, 156.290], ["M9", 316.240, 159.490], ["M9", 395.440, 146.690], ["M9", 395.440, 149.890], ["M9", 395.440, 153.090], ["M9", 395.440, 156.290], ["M9", 395.440, 159.490], ["M9", 402.640, 146.690], ["M9", 402.640, 149.890], ["M9", 402.640, 153.090], ["M9", 402.640, 156.290], ["M9", 402.640, 159.490], ["M9", 481.840, 146.690], ["M9", 481.840, 149.890], ["M9", 481.840, 153.090], ["M9", 481.840, 156.290], ["M9", 481.840, 159.490], ["M9", 489.040, 146.690], ["M9", 489.040, 149.890], ["M9", 489.040, 153.090], ["M9", 489.040, 156.290], ["M9", 489.040, 159.490]]
-sources.VSS = [["M9", 53.840, 15.470], ["M9", 53.840, 18.670], ["M9", 53.840, 21.870], ["M9", 53.840, 25.070], ["M9", 53.840, 28.270], ["M9", 61.040, 15.470], ["M9", 61.040, 18.670], ["M9", 61.040, 21.870], ["M9", 61.040, 25.070], ["M9", 61.040, 28.270], ["M9", 140.240, 15.470], ["M9", 140.240, 18.670], ["M9", 140.240, 21.870], ["M9", 140.240, 25.070], ["M9", 140.240, 28.270], ["M9", 147.440, 15.470], ["M9", 147.440, 18.670], ["M9", 147.440, 21.870], ["M9", 147.440, 25.070], ["M9", 147.440, 28.270], ["M9", 226.640, 15.470], ["M9", 226.640, 18.670], ["M9", 226.640, 21.870], ["M9", 226.640, 25.070], ["M9", 226.640, 28.270], ["M9", 233.840, 15.470], ["M9", 233.840, 18.670], ["M9", 233.840, 21.870], ["M9", 233.840, 25.070], ["M9", 233.840, 28.270], ["M9", 313.040, 15.470], ["M9", 313.040, 18.670], ["M9", 313.040, 21.870], ["M9", 313.040, 25.070], ["M9", 313.040, 28.270], ["M9", 320.240, 15.470], ["M9", 320.240, 18.670], ["M9", 320.240, 21.870], ["M9", 320.240, 25.070], ["M9", 320.240, 28.270], ["M9", 399.440, 15.470], ["M9", 399.440, 18.670], ["M9", 399.440, 21.870], ["M9", 399.440, 25.070], ["M9", 399.440, 28.270], ["M9", 406.640, 15.470], ["M9", 406.640, 18.670], ["M9", 406.640, 21.870], ["M9", 406.640, 25.070], ["M9", 406.640, 28.270], ["M9", 485.840, 15.470], ["M9", 485.840, 18.670], ["M9", 485.840, 21.870], ["M9", 485.840, 25.070], ["M9", 485.840, 28.270], ["M9", 493.040, 15.470], ["M9", 493.040, 18.670], ["M9", 493.040, 21.870], ["M9", 493.040, 25.070], ["M9", 493.040, 28.270], ["M9", 10.640, 59.210], ["M9", 10.640, 62.410], ["M9", 10.640, 65.610], ["M9", 10.640, 68.810], ["M9", 10.640, 72.010], ["M9", 17.840, 59.210], ["M9", 17.840, 62.410], ["M9", 17.840, 65.610], ["M9", 17.840, 68.810], ["M9", 17.840, 72.010], ["M9", 97.040, 59.210], ["M9", 97.040, 62.410], ["M9", 97.040, 65.610], ["M9", 97.040, 68.810], ["M9", 97.040, 72.010], ["M9", 104.240, 59.210], ["M9", 104.240, 62.410], ["M9", 104.240, 65.610], ["M9", 104.240, 68.810], ["M9", 104.240, 72.010], ["M9", 183.440, 59.210], ["M9", 183.440, 62.410], ["M9", 183.440, 65.610], ["M9", 183.440, 68.810], ["M9", 183.440, 72.010], ["M9", 190.640, 59.210], ["M9", 190.640, 62.410], ["M9", 190.640, 65.610], ["M9", 190.640, 68.810], ["M9", 190.640, 72.010], ["M9", 269.840, 59.210], ["M9", 269.840, 62.410], ["M9", 269.840, 65.610], ["M9", 269.840, 68.810], ["M9", 269.840, 72.010], ["M9", 277.040, 59.210], ["M9", 277.040, 62.410], ["M9", 277.040, 65.610], ["M9", 277.040, 68.810], ["M9", 277.040, 72.010], ["M9", 356.240, 59.210], ["M9", 356.240, 62.410], ["M9", 356.240, 65.610], ["M9", 356.240, 68.810], ["M9", 356.240, 72.010], ["M9", 363.440, 59.210], ["M9", 363.440, 62.410], ["M9", 363.440, 65.610], ["M9", 363.440, 68.810], ["M9", 363.440, 72.010], ["M9", 442.640, 59.210], ["M9", 442.640, 62.410], ["M9", 442.640, 65.610], ["M9", 442.640, 68.810], ["M9", 442.640, 72.010], ["M9", 449.840, 59.210], ["M9", 449.840, 62.410], ["M9", 449.840, 65.610], ["M9", 449.840, 68.810], ["M9", 449.840, 72.010], ["M9", 529.040, 59.210], ["M9", 529.040, 62.410], ["M9", 529.040, 65.610], ["M9", 529.040, 68.810], ["M9", 529.040, 72.010], ["M9", 536.240, 59.210], ["M9", 536.240, 62.410], ["M9", 536.240, 65.610], ["M9", 536.240, 68.810], ["M9", 536.240, 72.010], ["M9", 53.840, 102.950], ["M9", 53.840, 106.150], ["M9", 53.840, 109.350], ["M9", 53.840, 112.550], ["M9", 53.840, 115.750], ["M9", 61.040, 102.950], ["M9", 61.040, 106.150], ["M9", 61.040, 109.350], ["M9", 61.040, 112.550], ["M9", 61.040, 115.750], ["M9", 140.240, 102.950], ["M9", 140.240, 106.150], ["M9", 140.240, 109.350], ["M9", 140.240, 112.550], ["M9", 140.240, 115.750], ["M9", 147.440, 102.950], ["M9", 147.440, 106.150], ["M9", 147.440, 109.350], ["M9", 147.440, 112.550], ["M9", 147.440, 115.750], ["M9", 226.640, 102.950], ["M9", 226.640, 106.150], ["M9", 226.640, 109.350], ["M9", 226.640, 112.550], ["M9", 226.640, 115.750], ["M9", 233.840, 102.950], ["M9", 233.840, 106.150], ["M9", 233.840, 109.350], ["M9", 233.840, 112.550], ["M9", 233.840, 115.750], ["M9", 313.040, 102.950], ["M9", 313.040, 106.150], ["M9", 313.040, 109.350], ["M9", 313.040, 112.550], ["M9", 313.040, 115.750], ["M9", 320.240, 102.950], ["M9", 320.240, 106.150], ["M9", 320.240, 109.350], ["M9", 320.240, 112.550], ["M9", 320.240, 115.750], ["M9", 399.440, 102.950], ["M9", 399.440, 106.150], ["M9", 399.440, 109.350], ["M9", 399.440, 112.550], ["M9", 399.440, 115.750], ["M9", 406.640, 102.950], ["M9", 406.640, 106.150], ["M9", 406.640, 109.350], ["M9", 406.640, 112.550], ["M9", 406.640, 115.750], ["M9", 485.840, 102.950], ["M9", 485.840, 106.150], ["M9", 485.840, 109.350], ["M9", 485.840, 112.550], ["M9", 485.840, 115.750], ["M9", 493.040, 102.950], ["M9", 493.040, 106.150], ["M9", 493.040, 109.350], ["M9", 493.040, 112.550], ["M9", 493.040, 115.750], ["M9", 10.640, 146.690], ["M9", 10.640, 149.890], ["M9", 10.640, 153.090], ["M9", 10.640, 156.290], ["M9", 10.640, 159.490], ["M9", 17.840, 146.690], ["M9", 17.840, 149.890], ["M9", 17.840, 153.090], ["M9", 17.840, 156.290], ["M9", 17.840, 159.490], ["M9", 97.040, 146.690], ["M9", 97.040, 149.890], ["M9", 97.040, 153.090], ["M9", 97.040, 156.290], ["M9", 97.040, 159.490], ["M9", 104.240, 146.690], ["M9", 104.240, 149.890], ["M9", 104.240, 153.090], ["M9", 104.240, 156.290], ["M9", 104.240, 159.490], ["M9", 183.440, 146.690], ["M9", 183.440, 149.890], ["M9", 183.440, 153.090], ["M9", 183.440, 156.290], ["M9", 183.440, 159.490], ["M9", 190.640, 146.690], ["M9", 190.640, 149.890], ["M9", 190.640, 153.090], ["M9", 190.640, 156.290], ["M9", 190.640, 159.490], ["M9", 269.840, 146.690], ["M9", 269.840, 149.890], ["M9", 269.840, 153.090], ["M9", 269.840, 156.290], ["M9", 269.840, 159.490], ["M9", 277.040, 146.690], ["M9", 277.040, 149.890], ["M9", 277.040, 153.090], ["M9", 277.040, 156.290], ["M9", 277.040, 159.490], ["M9", 356.240, 146.690], ["M9", 356.240, 149.890], ["M9", 356.240, 153.090], ["M9", 356.240, 156.290], ["M9", 356.240, 159.490], ["M9", 363.440, 146.690], ["M9", 363.440, 149.890], ["M9", 363.440, 153.090], ["M9", 363.440, 156.290], ["M9", 363.440, 159.490], ["M9", 442.640, 146.690], ["M9", 442.640, 149.890], ["M9", 442.640, 153.090], ["M9", 442.640, 156.290], ["M9", 442.640, 159.490], ["M9", 449.840, 146.690], ["M9", 449.840, 149.890], ["M9", 449.840, 153.090], ["M9", 449.840, 156.290], ["M9", 449.840, 159.490], ["M9", 529.040, 146.690], ["M9", 529.040, 149.890], ["M9", 529.040, 153.090], ["M9", 529.040, 156.290], ["M9", 529.040, 159.490], ["M9", 536.240, 146.690], ["M9", 536.240, 149.890], ["M9", 536.240, 153.090], ["M9", 536.240, 156.290], ["M9", 536.240, 159.490]]
+# 80 bumps, VDD and VSS alternating, a 16.0 um pad each, 5 feed points on each M9 strap under a pad
+sources.VDD = [["M9", 13.840, 11.100], ["M9", 13.840, 14.300], ["M9", 13.840, 17.500], ["M9", 13.840, 20.700], ["M9", 13.840, 23.900], ["M9", 78.640, 11.100], ["M9", 78.640, 14.300], ["M9", 78.640, 17.500], ["M9", 78.640, 20.700], ["M9", 78.640, 23.900], ["M9", 85.840, 11.100], ["M9", 85.840, 14.300], ["M9", 85.840, 17.500], ["M9", 85.840, 20.700], ["M9", 85.840, 23.900], ["M9", 150.640, 11.100], ["M9", 150.640, 14.300], ["M9", 150.640, 17.500], ["M9", 150.640, 20.700], ["M9", 150.640, 23.900], ["M9", 157.840, 11.100], ["M9", 157.840, 14.300], ["M9", 157.840, 17.500], ["M9", 157.840, 20.700], ["M9", 157.840, 23.900], ["M9", 222.640, 11.100], ["M9", 222.640, 14.300], ["M9", 222.640, 17.500], ["M9", 222.640, 20.700], ["M9", 222.640, 23.900], ["M9", 229.840, 11.100], ["M9", 229.840, 14.300], ["M9", 229.840, 17.500], ["M9", 229.840, 20.700], ["M9", 229.840, 23.900], ["M9", 294.640, 11.100], ["M9", 294.640, 14.300], ["M9", 294.640, 17.500], ["M9", 294.640, 20.700], ["M9", 294.640, 23.900], ["M9", 301.840, 11.100], ["M9", 301.840, 14.300], ["M9", 301.840, 17.500], ["M9", 301.840, 20.700], ["M9", 301.840, 23.900], ["M9", 366.640, 11.100], ["M9", 366.640, 14.300], ["M9", 366.640, 17.500], ["M9", 366.640, 20.700], ["M9", 366.640, 23.900], ["M9", 373.840, 11.100], ["M9", 373.840, 14.300], ["M9", 373.840, 17.500], ["M9", 373.840, 20.700], ["M9", 373.840, 23.900], ["M9", 438.640, 11.100], ["M9", 438.640, 14.300], ["M9", 438.640, 17.500], ["M9", 438.640, 20.700], ["M9", 438.640, 23.900], ["M9", 445.840, 11.100], ["M9", 445.840, 14.300], ["M9", 445.840, 17.500], ["M9", 445.840, 20.700], ["M9", 445.840, 23.900], ["M9", 510.640, 11.100], ["M9", 510.640, 14.300], ["M9", 510.640, 17.500], ["M9", 510.640, 20.700], ["M9", 510.640, 23.900], ["M9", 517.840, 11.100], ["M9", 517.840, 14.300], ["M9", 517.840, 17.500], ["M9", 517.840, 20.700], ["M9", 517.840, 23.900], ["M9", 42.640, 46.100], ["M9", 42.640, 49.300], ["M9", 42.640, 52.500], ["M9", 42.640, 55.700], ["M9", 42.640, 58.900], ["M9", 49.840, 46.100], ["M9", 49.840, 49.300], ["M9", 49.840, 52.500], ["M9", 49.840, 55.700], ["M9", 49.840, 58.900], ["M9", 114.640, 46.100], ["M9", 114.640, 49.300], ["M9", 114.640, 52.500], ["M9", 114.640, 55.700], ["M9", 114.640, 58.900], ["M9", 121.840, 46.100], ["M9", 121.840, 49.300], ["M9", 121.840, 52.500], ["M9", 121.840, 55.700], ["M9", 121.840, 58.900], ["M9", 186.640, 46.100], ["M9", 186.640, 49.300], ["M9", 186.640, 52.500], ["M9", 186.640, 55.700], ["M9", 186.640, 58.900], ["M9", 193.840, 46.100], ["M9", 193.840, 49.300], ["M9", 193.840, 52.500], ["M9", 193.840, 55.700], ["M9", 193.840, 58.900], ["M9", 258.640, 46.100], ["M9", 258.640, 49.300], ["M9", 258.640, 52.500], ["M9", 258.640, 55.700], ["M9", 258.640, 58.900], ["M9", 265.840, 46.100], ["M9", 265.840, 49.300], ["M9", 265.840, 52.500], ["M9", 265.840, 55.700], ["M9", 265.840, 58.900], ["M9", 330.640, 46.100], ["M9", 330.640, 49.300], ["M9", 330.640, 52.500], ["M9", 330.640, 55.700], ["M9", 330.640, 58.900], ["M9", 337.840, 46.100], ["M9", 337.840, 49.300], ["M9", 337.840, 52.500], ["M9", 337.840, 55.700], ["M9", 337.840, 58.900], ["M9", 402.640, 46.100], ["M9", 402.640, 49.300], ["M9", 402.640, 52.500], ["M9", 402.640, 55.700], ["M9", 402.640, 58.900], ["M9", 409.840, 46.100], ["M9", 409.840, 49.300], ["M9", 409.840, 52.500], ["M9", 409.840, 55.700], ["M9", 409.840, 58.900], ["M9", 474.640, 46.100], ["M9", 474.640, 49.300], ["M9", 474.640, 52.500], ["M9", 474.640, 55.700], ["M9", 474.640, 58.900], ["M9", 481.840, 46.100], ["M9", 481.840, 49.300], ["M9", 481.840, 52.500], ["M9", 481.840, 55.700], ["M9", 481.840, 58.900], ["M9", 546.640, 46.100], ["M9", 546.640, 49.300], ["M9", 546.640, 52.500], ["M9", 546.640, 55.700], ["M9", 546.640, 58.900], ["M9", 553.840, 46.100], ["M9", 553.840, 49.300], ["M9", 553.840, 52.500], ["M9", 553.840, 55.700], ["M9", 553.840, 58.900], ["M9", 13.840, 81.100], ["M9", 13.840, 84.300], ["M9", 13.840, 87.500], ["M9", 13.840, 90.700], ["M9", 13.840, 93.900], ["M9", 78.640, 81.100], ["M9", 78.640, 84.300], ["M9", 78.640, 87.500], ["M9", 78.640, 90.700], ["M9", 78.640, 93.900], ["M9", 85.840, 81.100], ["M9", 85.840, 84.300], ["M9", 85.840, 87.500], ["M9", 85.840, 90.700], ["M9", 85.840, 93.900], ["M9", 150.640, 81.100], ["M9", 150.640, 84.300], ["M9", 150.640, 87.500], ["M9", 150.640, 90.700], ["M9", 150.640, 93.900], ["M9", 157.840, 81.100], ["M9", 157.840, 84.300], ["M9", 157.840, 87.500], ["M9", 157.840, 90.700], ["M9", 157.840, 93.900], ["M9", 222.640, 81.100], ["M9", 222.640, 84.300], ["M9", 222.640, 87.500], ["M9", 222.640, 90.700], ["M9", 222.640, 93.900], ["M9", 229.840, 81.100], ["M9", 229.840, 84.300], ["M9", 229.840, 87.500], ["M9", 229.840, 90.700], ["M9", 229.840, 93.900], ["M9", 294.640, 81.100], ["M9", 294.640, 84.300], ["M9", 294.640, 87.500], ["M9", 294.640, 90.700], ["M9", 294.640, 93.900], ["M9", 301.840, 81.100], ["M9", 301.840, 84.300], ["M9", 301.840, 87.500], ["M9", 301.840, 90.700], ["M9", 301.840, 93.900], ["M9", 366.640, 81.100], ["M9", 366.640, 84.300], ["M9", 366.640, 87.500], ["M9", 366.640, 90.700], ["M9", 366.640, 93.900], ["M9", 373.840, 81.100], ["M9", 373.840, 84.300], ["M9", 373.840, 87.500], ["M9", 373.840, 90.700], ["M9", 373.840, 93.900], ["M9", 438.640, 81.100], ["M9", 438.640, 84.300], ["M9", 438.640, 87.500], ["M9", 438.640, 90.700], ["M9", 438.640, 93.900], ["M9", 445.840, 81.100], ["M9", 445.840, 84.300], ["M9", 445.840, 87.500], ["M9", 445.840, 90.700], ["M9", 445.840, 93.900], ["M9", 510.640, 81.100], ["M9", 510.640, 84.300], ["M9", 510.640, 87.500], ["M9", 510.640, 90.700], ["M9", 510.640, 93.900], ["M9", 517.840, 81.100], ["M9", 517.840, 84.300], ["M9", 517.840, 87.500], ["M9", 517.840, 90.700], ["M9", 517.840, 93.900], ["M9", 42.640, 116.100], ["M9", 42.640, 119.300], ["M9", 42.640, 122.500], ["M9", 42.640, 125.700], ["M9", 42.640, 128.900], ["M9", 49.840, 116.100], ["M9", 49.840, 119.300], ["M9", 49.840, 122.500], ["M9", 49.840, 125.700], ["M9", 49.840, 128.900], ["M9", 114.640, 116.100], ["M9", 114.640, 119.300], ["M9", 114.640, 122.500], ["M9", 114.640, 125.700], ["M9", 114.640, 128.900], ["M9", 121.840, 116.100], ["M9", 121.840, 119.300], ["M9", 121.840, 122.500], ["M9", 121.840, 125.700], ["M9", 121.840, 128.900], ["M9", 186.640, 116.100], ["M9", 186.640, 119.300], ["M9", 186.640, 122.500], ["M9", 186.640, 125.700], ["M9", 186.640, 128.900], ["M9", 193.840, 116.100], ["M9", 193.840, 119.300], ["M9", 193.840, 122.500], ["M9", 193.840, 125.700], ["M9", 193.840, 128.900], ["M9", 258.640, 116.100], ["M9", 258.640, 119.300], ["M9", 258.640, 122.500], ["M9", 258.640, 125.700], ["M9", 258.640, 128.900], ["M9", 265.840, 116.100], ["M9", 265.840, 119.300], ["M9", 265.840, 122.500], ["M9", 265.840, 125.700], ["M9", 265.840, 128.900], ["M9", 330.640, 116.100], ["M9", 330.640, 119.300], ["M9", 330.640, 122.500], ["M9", 330.640, 125.700], ["M9", 330.640, 128.900], ["M9", 337.840, 116.100], ["M9", 337.840, 119.300], ["M9", 337.840, 122.500], ["M9", 337.840, 125.700], ["M9", 337.840, 128.900], ["M9", 402.640, 116.100], ["M9", 402.640, 119.300], ["M9", 402.640, 122.500], ["M9", 402.640, 125.700], ["M9", 402.640, 128.900], ["M9", 409.840, 116.100], ["M9", 409.840, 119.300], ["M9", 409.840, 122.500], ["M9", 409.840, 125.700], ["M9", 409.840, 128.900], ["M9", 474.640, 116.100], ["M9", 474.640, 119.300], ["M9", 474.640, 122.500], ["M9", 474.640, 125.700], ["M9", 474.640, 128.900], ["M9", 481.840, 116.100], ["M9", 481.840, 119.300], ["M9", 481.840, 122.500], ["M9", 481.840, 125.700], ["M9", 481.840, 128.900], ["M9", 546.640, 116.100], ["M9", 546.640, 119.300], ["M9", 546.640, 122.500], ["M9", 546.640, 125.700], ["M9", 546.640, 128.900], ["M9", 553.840, 116.100], ["M9", 553.840, 119.300], ["M9", 553.840, 122.500], ["M9", 553.840, 125.700], ["M9", 553.840, 128.900], ["M9", 13.840, 151.100], ["M9", 13.840, 154.300], ["M9", 13.840, 157.500], ["M9", 13.840, 160.700], ["M9", 13.840, 163.900], ["M9", 78.640, 151.100], ["M9", 78.640, 154.300], ["M9", 78.640, 157.500], ["M9", 78.640, 160.700], ["M9", 78.640, 163.900], ["M9", 85.840, 151.100], ["M9", 85.840, 154.300], ["M9", 85.840, 157.500], ["M9", 85.840, 160.700], ["M9", 85.840, 163.900], ["M9", 150.640, 151.100], ["M9", 150.640, 154.300], ["M9", 150.640, 157.500], ["M9", 150.640, 160.700], ["M9", 150.640, 163.900], ["M9", 157.840, 151.100], ["M9", 157.840, 154.300], ["M9", 157.840, 157.500], ["M9", 157.840, 160.700], ["M9", 157.840, 163.900], ["M9", 222.640, 151.100], ["M9", 222.640, 154.300], ["M9", 222.640, 157.500], ["M9", 222.640, 160.700], ["M9", 222.640, 163.900], ["M9", 229.840, 151.100], ["M9", 229.840, 154.300], ["M9", 229.840, 157.500], ["M9", 229.840, 160.700], ["M9", 229.840, 163.900], ["M9", 294.640, 151.100], ["M9", 294.640, 154.300], ["M9", 294.640, 157.500], ["M9", 294.640, 160.700], ["M9", 294.640, 163.900], ["M9", 301.840, 151.100], ["M9", 301.840, 154.300], ["M9", 301.840, 157.500], ["M9", 301.840, 160.700], ["M9", 301.840, 163.900], ["M9", 366.640, 151.100], ["M9", 366.640, 154.300], ["M9", 366.640, 157.500], ["M9", 366.640, 160.700], ["M9", 366.640, 163.900], ["M9", 373.840, 151.100], ["M9", 373.840, 154.300], ["M9", 373.840, 157.500], ["M9", 373.840, 160.700], ["M9", 373.840, 163.900], ["M9", 438.640, 151.100], ["M9", 438.640, 154.300], ["M9", 438.640, 157.500], ["M9", 438.640, 160.700], ["M9", 438.640, 163.900], ["M9", 445.840, 151.100], ["M9", 445.840, 154.300], ["M9", 445.840, 157.500], ["M9", 445.840, 160.700], ["M9", 445.840, 163.900], ["M9", 510.640, 151.100], ["M9", 510.640, 154.300], ["M9", 510.640, 157.500], ["M9", 510.640, 160.700], ["M9", 510.640, 163.900], ["M9", 517.840, 151.100], ["M9", 517.840, 154.300], ["M9", 517.840, 157.500], ["M9", 517.840, 160.700], ["M9", 517.840, 163.900]]
+sources.VSS = [["M9", 46.640, 11.100], ["M9", 46.640, 14.300], ["M9", 46.640, 17.500], ["M9", 46.640, 20.700], ["M9", 46.640, 23.900], ["M9", 53.840, 11.100], ["M9", 53.840, 14.300], ["M9", 53.840, 17.500], ["M9", 53.840, 20.700], ["M9", 53.840, 23.900], ["M9", 118.640, 11.100], ["M9", 118.640, 14.300], ["M9", 118.640, 17.500], ["M9", 118.640, 20.700], ["M9", 118.640, 23.900], ["M9", 125.840, 11.100], ["M9", 125.840, 14.300], ["M9", 125.840, 17.500], ["M9", 125.840, 20.700], ["M9", 125.840, 23.900], ["M9", 190.640, 11.100], ["M9", 190.640, 14.300], ["M9", 190.640, 17.500], ["M9", 190.640, 20.700], ["M9", 190.640, 23.900], ["M9", 197.840, 11.100], ["M9", 197.840, 14.300], ["M9", 197.840, 17.500], ["M9", 197.840, 20.700], ["M9", 197.840, 23.900], ["M9", 262.640, 11.100], ["M9", 262.640, 14.300], ["M9", 262.640, 17.500], ["M9", 262.640, 20.700], ["M9", 262.640, 23.900], ["M9", 269.840, 11.100], ["M9", 269.840, 14.300], ["M9", 269.840, 17.500], ["M9", 269.840, 20.700], ["M9", 269.840, 23.900], ["M9", 334.640, 11.100], ["M9", 334.640, 14.300], ["M9", 334.640, 17.500], ["M9", 334.640, 20.700], ["M9", 334.640, 23.900], ["M9", 341.840, 11.100], ["M9", 341.840, 14.300], ["M9", 341.840, 17.500], ["M9", 341.840, 20.700], ["M9", 341.840, 23.900], ["M9", 406.640, 11.100], ["M9", 406.640, 14.300], ["M9", 406.640, 17.500], ["M9", 406.640, 20.700], ["M9", 406.640, 23.900], ["M9", 413.840, 11.100], ["M9", 413.840, 14.300], ["M9", 413.840, 17.500], ["M9", 413.840, 20.700], ["M9", 413.840, 23.900], ["M9", 478.640, 11.100], ["M9", 478.640, 14.300], ["M9", 478.640, 17.500], ["M9", 478.640, 20.700], ["M9", 478.640, 23.900], ["M9", 485.840, 11.100], ["M9", 485.840, 14.300], ["M9", 485.840, 17.500], ["M9", 485.840, 20.700], ["M9", 485.840, 23.900], ["M9", 550.640, 11.100], ["M9", 550.640, 14.300], ["M9", 550.640, 17.500], ["M9", 550.640, 20.700], ["M9", 550.640, 23.900], ["M9", 557.840, 11.100], ["M9", 557.840, 14.300], ["M9", 557.840, 17.500], ["M9", 557.840, 20.700], ["M9", 557.840, 23.900], ["M9", 10.640, 46.100], ["M9", 10.640, 49.300], ["M9", 10.640, 52.500], ["M9", 10.640, 55.700], ["M9", 10.640, 58.900], ["M9", 17.840, 46.100], ["M9", 17.840, 49.300], ["M9", 17.840, 52.500], ["M9", 17.840, 55.700], ["M9", 17.840, 58.900], ["M9", 82.640, 46.100], ["M9", 82.640, 49.300], ["M9", 82.640, 52.500], ["M9", 82.640, 55.700], ["M9", 82.640, 58.900], ["M9", 89.840, 46.100], ["M9", 89.840, 49.300], ["M9", 89.840, 52.500], ["M9", 89.840, 55.700], ["M9", 89.840, 58.900], ["M9", 154.640, 46.100], ["M9", 154.640, 49.300], ["M9", 154.640, 52.500], ["M9", 154.640, 55.700], ["M9", 154.640, 58.900], ["M9", 161.840, 46.100], ["M9", 161.840, 49.300], ["M9", 161.840, 52.500], ["M9", 161.840, 55.700], ["M9", 161.840, 58.900], ["M9", 226.640, 46.100], ["M9", 226.640, 49.300], ["M9", 226.640, 52.500], ["M9", 226.640, 55.700], ["M9", 226.640, 58.900], ["M9", 233.840, 46.100], ["M9", 233.840, 49.300], ["M9", 233.840, 52.500], ["M9", 233.840, 55.700], ["M9", 233.840, 58.900], ["M9", 298.640, 46.100], ["M9", 298.640, 49.300], ["M9", 298.640, 52.500], ["M9", 298.640, 55.700], ["M9", 298.640, 58.900], ["M9", 305.840, 46.100], ["M9", 305.840, 49.300], ["M9", 305.840, 52.500], ["M9", 305.840, 55.700], ["M9", 305.840, 58.900], ["M9", 370.640, 46.100], ["M9", 370.640, 49.300], ["M9", 370.640, 52.500], ["M9", 370.640, 55.700], ["M9", 370.640, 58.900], ["M9", 377.840, 46.100], ["M9", 377.840, 49.300], ["M9", 377.840, 52.500], ["M9", 377.840, 55.700], ["M9", 377.840, 58.900], ["M9", 442.640, 46.100], ["M9", 442.640, 49.300], ["M9", 442.640, 52.500], ["M9", 442.640, 55.700], ["M9", 442.640, 58.900], ["M9", 449.840, 46.100], ["M9", 449.840, 49.300], ["M9", 449.840, 52.500], ["M9", 449.840, 55.700], ["M9", 449.840, 58.900], ["M9", 514.640, 46.100], ["M9", 514.640, 49.300], ["M9", 514.640, 52.500], ["M9", 514.640, 55.700], ["M9", 514.640, 58.900], ["M9", 521.840, 46.100], ["M9", 521.840, 49.300], ["M9", 521.840, 52.500], ["M9", 521.840, 55.700], ["M9", 521.840, 58.900], ["M9", 46.640, 81.100], ["M9", 46.640, 84.300], ["M9", 46.640, 87.500], ["M9", 46.640, 90.700], ["M9", 46.640, 93.900], ["M9", 53.840, 81.100], ["M9", 53.840, 84.300], ["M9", 53.840, 87.500], ["M9", 53.840, 90.700], ["M9", 53.840, 93.900], ["M9", 118.640, 81.100], ["M9", 118.640, 84.300], ["M9", 118.640, 87.500], ["M9", 118.640, 90.700], ["M9", 118.640, 93.900], ["M9", 125.840, 81.100], ["M9", 125.840, 84.300], ["M9", 125.840, 87.500], ["M9", 125.840, 90.700], ["M9", 125.840, 93.900], ["M9", 190.640, 81.100], ["M9", 190.640, 84.300], ["M9", 190.640, 87.500], ["M9", 190.640, 90.700], ["M9", 190.640, 93.900], ["M9", 197.840, 81.100], ["M9", 197.840, 84.300], ["M9", 197.840, 87.500], ["M9", 197.840, 90.700], ["M9", 197.840, 93.900], ["M9", 262.640, 81.100], ["M9", 262.640, 84.300], ["M9", 262.640, 87.500], ["M9", 262.640, 90.700], ["M9", 262.640, 93.900], ["M9", 269.840, 81.100], ["M9", 269.840, 84.300], ["M9", 269.840, 87.500], ["M9", 269.840, 90.700], ["M9", 269.840, 93.900], ["M9", 334.640, 81.100], ["M9", 334.640, 84.300], ["M9", 334.640, 87.500], ["M9", 334.640, 90.700], ["M9", 334.640, 93.900], ["M9", 341.840, 81.100], ["M9", 341.840, 84.300], ["M9", 341.840, 87.500], ["M9", 341.840, 90.700], ["M9", 341.840, 93.900], ["M9", 406.640, 81.100], ["M9", 406.640, 84.300], ["M9", 406.640, 87.500], ["M9", 406.640, 90.700], ["M9", 406.640, 93.900], ["M9", 413.840, 81.100], ["M9", 413.840, 84.300], ["M9", 413.840, 87.500], ["M9", 413.840, 90.700], ["M9", 413.840, 93.900], ["M9", 478.640, 81.100], ["M9", 478.640, 84.300], ["M9", 478.640, 87.500], ["M9", 478.640, 90.700], ["M9", 478.640, 93.900], ["M9", 485.840, 81.100], ["M9", 485.840, 84.300], ["M9", 485.840, 87.500], ["M9", 485.840, 90.700], ["M9", 485.840, 93.900], ["M9", 550.640, 81.100], ["M9", 550.640, 84.300], ["M9", 550.640, 87.500], ["M9", 550.640, 90.700], ["M9", 550.640, 93.900], ["M9", 557.840, 81.100], ["M9", 557.840, 84.300], ["M9", 557.840, 87.500], ["M9", 557.840, 90.700], ["M9", 557.840, 93.900], ["M9", 10.640, 116.100], ["M9", 10.640, 119.300], ["M9", 10.640, 122.500], ["M9", 10.640, 125.700], ["M9", 10.640, 128.900], ["M9", 17.840, 116.100], ["M9", 17.840, 119.300], ["M9", 17.840, 122.500], ["M9", 17.840, 125.700], ["M9", 17.840, 128.900], ["M9", 82.640, 116.100], ["M9", 82.640, 119.300], ["M9", 82.640, 122.500], ["M9", 82.640, 125.700], ["M9", 82.640, 128.900], ["M9", 89.840, 116.100], ["M9", 89.840, 119.300], ["M9", 89.840, 122.500], ["M9", 89.840, 125.700], ["M9", 89.840, 128.900], ["M9", 154.640, 116.100], ["M9", 154.640, 119.300], ["M9", 154.640, 122.500], ["M9", 154.640, 125.700], ["M9", 154.640, 128.900], ["M9", 161.840, 116.100], ["M9", 161.840, 119.300], ["M9", 161.840, 122.500], ["M9", 161.840, 125.700], ["M9", 161.840, 128.900], ["M9", 226.640, 116.100], ["M9", 226.640, 119.300], ["M9", 226.640, 122.500], ["M9", 226.640, 125.700], ["M9", 226.640, 128.900], ["M9", 233.840, 116.100], ["M9", 233.840, 119.300], ["M9", 233.840, 122.500], ["M9", 233.840, 125.700], ["M9", 233.840, 128.900], ["M9", 298.640, 116.100], ["M9", 298.640, 119.300], ["M9", 298.640, 122.500], ["M9", 298.640, 125.700], ["M9", 298.640, 128.900], ["M9", 305.840, 116.100], ["M9", 305.840, 119.300], ["M9", 305.840, 122.500], ["M9", 305.840, 125.700], ["M9", 305.840, 128.900], ["M9", 370.640, 116.100], ["M9", 370.640, 119.300], ["M9", 370.640, 122.500], ["M9", 370.640, 125.700], ["M9", 370.640, 128.900], ["M9", 377.840, 116.100], ["M9", 377.840, 119.300], ["M9", 377.840, 122.500], ["M9", 377.840, 125.700], ["M9", 377.840, 128.900], ["M9", 442.640, 116.100], ["M9", 442.640, 119.300], ["M9", 442.640, 122.500], ["M9", 442.640, 125.700], ["M9", 442.640, 128.900], ["M9", 449.840, 116.100], ["M9", 449.840, 119.300], ["M9", 449.840, 122.500], ["M9", 449.840, 125.700], ["M9", 449.840, 128.900], ["M9", 514.640, 116.100], ["M9", 514.640, 119.300], ["M9", 514.640, 122.500], ["M9", 514.640, 125.700], ["M9", 514.640, 128.900], ["M9", 521.840, 116.100], ["M9", 521.840, 119.300], ["M9", 521.840, 122.500], ["M9", 521.840, 125.700], ["M9", 521.840, 128.900], ["M9", 46.640, 151.100], ["M9", 46.640, 154.300], ["M9", 46.640, 157.500], ["M9", 46.640, 160.700], ["M9", 46.640, 163.900], ["M9", 53.840, 151.100], ["M9", 53.840, 154.300], ["M9", 53.840, 157.500], ["M9", 53.840, 160.700], ["M9", 53.840, 163.900], ["M9", 118.640, 151.100], ["M9", 118.640, 154.300], ["M9", 118.640, 157.500], ["M9", 118.640, 160.700], ["M9", 118.640, 163.900], ["M9", 125.840, 151.100], ["M9", 125.840, 154.300], ["M9", 125.840, 157.500], ["M9", 125.840, 160.700], ["M9", 125.840, 163.900], ["M9", 190.640, 151.100], ["M9", 190.640, 154.300], ["M9", 190.640, 157.500], ["M9", 190.640, 160.700], ["M9", 190.640, 163.900], ["M9", 197.840, 151.100], ["M9", 197.840, 154.300], ["M9", 197.840, 157.500], ["M9", 197.840, 160.700], ["M9", 197.840, 163.900], ["M9", 262.640, 151.100], ["M9", 262.640, 154.300], ["M9", 262.640, 157.500], ["M9", 262.640, 160.700], ["M9", 262.640, 163.900], ["M9", 269.840, 151.100], ["M9", 269.840, 154.300], ["M9", 269.840, 157.500], ["M9", 269.840, 160.700], ["M9", 269.840, 163.900], ["M9", 334.640, 151.100], ["M9", 334.640, 154.300], ["M9", 334.640, 157.500], ["M9", 334.640, 160.700], ["M9", 334.640, 163.900], ["M9", 341.840, 151.100], ["M9", 341.840, 154.300], ["M9", 341.840, 157.500], ["M9", 341.840, 160.700], ["M9", 341.840, 163.900], ["M9", 406.640, 151.100], ["M9", 406.640, 154.300], ["M9", 406.640, 157.500], ["M9", 406.640, 160.700], ["M9", 406.640, 163.900], ["M9", 413.840, 151.100], ["M9", 413.840, 154.300], ["M9", 413.840, 157.500], ["M9", 413.840, 160.700], ["M9", 413.840, 163.900], ["M9", 478.640, 151.100], ["M9", 478.640, 154.300], ["M9", 478.640, 157.500], ["M9", 478.640, 160.700], ["M9", 478.640, 163.900], ["M9", 485.840, 151.100], ["M9", 485.840, 154.300], ["M9", 485.840, 157.500], ["M9", 485.840, 160.700], ["M9", 485.840, 163.900], ["M9", 550.640, 151.100], ["M9", 550.640, 154.300], ["M9", 550.640, 157.500], ["M9", 550.640, 160.700], ["M9", 550.640, 163.900], ["M9", 557.840, 151.100], ["M9", 557.840, 154.300], ["M9", 557.840, 157.500], ["M9", 557.840, 160.700], ["M9", 557.840, 163.900]]
 
 [[mode]]
 name = "func"
