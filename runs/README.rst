@@ -74,7 +74,32 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - n/a
      - 36,214
      - 5,399
+   * - Routed, whole sign-off run (slack and areas from the sign-off command)
+     - 0fc7f9d
+     - dac_channel
+     - GDS
+     - +56.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 38,345
+     - 5,679
+   * - Routed with M8 and M9 pairs every 7.2 um, whole sign-off run (sign-off command)
+     - fb6c582
+     - dac_backend
+     - GDS
+     - +22.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 38,807
+     - 4,766
 
 Records:
 
 - `Trial synthesis and the choice of NUM_ACC <trial-synthesis.rst>`_
+- `Static IR drop at the top and the bump array <top-ir-drop.rst>`_
+- `Gate-level simulation from random starts <gate-simulation.rst>`_
+- `Whole sign-off runs of both levels <whole-signoff.rst>`_
