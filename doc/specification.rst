@@ -733,6 +733,9 @@ measured areas.
 Outline at RTL freeze
 ---------------------
 
+The RTL is frozen from this release on. A later RTL change needs a reason from a report, a review or a
+failing test, and CI runs coverage as well as mutants from the freeze on.
+
 The areas below are measured on the routed layouts by the level counts script (cells with taps and the clock
 tree, fill and decap left out). The partition keeps its width of 132.624 um of core, which its south pins need,
 and takes its height from 58% utilization. Its core lies 1.08 um inside the die on every side.

@@ -10,11 +10,15 @@ ingress, the reference delay memories, the long-term learning engines, the packe
 
 ## Status
 
-Nothing is signed off. Both levels reach GDS with timing met in the flow's own reports, and the partition's
-whole sign-off run passes its layout, timing, equivalence, DRC and LVS checks. Open: the bench-based checks of
-a whole run (mutants, gate simulation, power, IR drop), coverage (which joins at RTL freeze, not yet declared),
-the top's whole run on the current layout, and the items in `signoff/pending`. The figures below come from
-commit 85b9c94 unless a row names another run.
+Nothing is signed off. Both levels reach GDS with timing met, and their whole sign-off runs pass slack,
+clocks, electrical, routing, DRC, LVS, equivalence and power. The partition's run also passes gate
+simulation, coverage and IR drop, and the top's static drop passes with the bump array of the integration
+notes. Open: mutants at both levels, the top's bench-based checks on the current testbench, the top's
+levels check (which waits for the partition's PASS), the planned cclk trunk and the instance estimate, each
+with its figure in `signoff/pending`. The figures below come from commit fb6c582 unless a row names another
+run, and `runs/` describes the whole runs (Whole sign-off runs of both levels).
+
+The RTL is frozen. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -22,18 +26,19 @@ commit 85b9c94 unless a row names another run.
 |---|---|---|---|
 | throughput | 8 samples per channel per cycle | 8 | bench, test=workload |
 | ingress to DAC port latency | at most 10 cycles, equal in all channels | 9, spread 0 | bench, test=workload |
-| partition setup, SS with OCV | 0 ps or more | +56 ps | whole sign-off run of dac_channel (slack) |
+| partition setup, SS with OCV | 0 ps or more | +56.3 ps | whole sign-off run of dac_channel (slack) |
 | partition hold, SS and FF | 0 ps or more | +11.6 ps | whole sign-off run of dac_channel (slack) |
-| top setup / hold | 0 ps or more | +35 / +15.5 ps (earlier top layout) | whole sign-off run of dac_backend (slack) |
-| dclk insertion, skew (partition) | 350 ps, 80 ps | 240 ps, 34 ps | flow clock report, routed partition |
-| cclk through the hierarchy | 595 ps, 100 ps | 297 ps, 18.7 ps over registers; 188 ps skew with the SRAM clock pins | flat timing and region table scripts |
-| DAC port registers to the clock mean | 25 ps | 11.1 ps | flow clock report, routed partition |
-| utilization | partition 58%, top 52% | 56.9%, 53.1% | level counts script, routed |
-| SLVT share | at most 28% | 4.3% partition, 6.2% top | level counts script, routed |
+| top setup / hold | 0 ps or more | +22.2 / +14.7 ps | whole sign-off run of dac_backend (slack) |
+| dclk insertion, skew (partition) | 350 ps, 80 ps | 257.9 ps, 32.0 ps at SS | region table script, routed |
+| cclk through the hierarchy | 595 ps, 100 ps | 358.6 ps, 88.4 ps over every sink with the SRAMs, at SS | region table script, routed |
+| DAC port registers to the clock mean | 25 ps | 11.8 ps | region table script, routed |
+| utilization | partition 58%, top 52% | 56.6%, 53.3% | level counts script, routed |
+| SLVT share | at most 28% | 4.6% partition, 6.7% top | level counts script, routed |
 | channels between partitions | at most 10 um | 8.2 um | level counts script |
-| M7 reserved for the chip | a third | 32.8% (open) | level counts script, earlier placed top |
-| static IR drop | 0.5% partition, 1.5% top | not measured by sign-off (open) | |
-| instances | about 26,000 per partition, 15,000 top | about 38,500 and 31,000 (estimates exceeded) | runs table |
+| M7 reserved for the chip | a third | 33.5% | level counts script, hand-off DEF |
+| static IR drop | 0.5% partition, 1.5% top | 0.45%, 1.41% (estimates, typical SRAM views) | sign-off power and IR runs |
+| power at TT on the workload | none | 16.9 mW partition, 158.5 mW top with partitions (estimates) | whole sign-off runs |
+| instances | about 26,000 per partition, 15,000 top | 38,345 and 38,807 placed (estimates exceeded) | whole sign-off runs |
 
 The run records are in `runs/`, the open items with their figures in `signoff/pending`.
 
@@ -43,10 +48,15 @@ The run records are in `runs/`, the open items with their figures in `signoff/pe
 make test
 ```
 
-`.ci/run` installs what the test uses and runs this command. It runs the reference model's self-test, the bench at
-both levels through the sign-off command (`signoff run --only lock,design,bench`), synthesis and the flow through
+`.ci/run` installs what the test uses and runs this command. It runs the reference model's self-test, the bench,
+mutants and coverage at both levels through the sign-off command (`signoff run --only ...`), synthesis and the flow through
 detailed placement of `dac_channel`, the equivalence check of that netlist against the RTL, `signoff run --early` on both
 levels, and the floorplan and scan check.
+
+`make signoff` builds both levels from the sources to GDS, runs `signoff run` on each, and then the project's
+own checks (scan flush, four-state reset, flat timing, region table, level counts) and each check once on a
+bad input. `make handoff` collects the GDS, LEF, DEF, Liberty, netlist, SPEF and SDC of both levels in
+`build/handoff/`, as the integration notes describe.
 
 ## Tools
 
