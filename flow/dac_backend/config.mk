@@ -30,11 +30,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 # floorplan
-# Four partitions of 134.784 x 78.3 um in a row, 8.208 um apart, over a 3.24 um strip of port buffer
-# rows along the south core edge and under a north band of 91.3 um. With the partition and SRAM
-# footprints counted as macros, about 50,700 um2 of cells and macros fill 52% of the 97,400 um2 core.
-export DIE_AREA = 0 0 581.04 174.96
-export CORE_AREA = 8.64 1.08 572.4 173.88
+# The outline at RTL freeze (specification, Outline at RTL freeze): four partitions of 140.4 x 73.44 um
+# in a row, 8.208 um apart, over a 3.24 um strip of port buffer rows along the south core edge and under
+# a north band of 90.45 um. With the partition and SRAM footprints counted as macros, about 50,900 um2
+# of cells and macros fill 52% of the 97,980 um2 core; the die is 3.56 times as wide as tall.
+export DIE_AREA = 0 0 603.504 169.29
+export CORE_AREA = 8.64 1.08 594.864 168.21
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 0

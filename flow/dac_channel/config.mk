@@ -25,11 +25,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 # floorplan
-# Sized from the placement at NUM_ACC = 32: about 5,470 um2 of cells with scan and taps, which the tree
-# and hold repair take to about 5,900 um2, or 58% of this core. The width is a multiple of 0.432 um,
-# the common step of the sites and the M3 and M5 tracks, so the top keeps its pins on track.
-export DIE_AREA = 0 0 134.784 78.3
-export CORE_AREA = 1.08 1.08 133.704 77.22
+# The outline at RTL freeze (specification, Outline at RTL freeze): 5,716 um2 of routed cells fill 58% of
+# a core of 138.24 x 71.28 um, wide and low so that the top comes to about 3.5:1 and the 1,021 south
+# pins get room. The width is a multiple of 0.432 um, the common step of the sites and the M3 and M5
+# tracks, so the top keeps its pins on track; the height is 264 rows.
+export DIE_AREA = 0 0 140.4 73.44
+export CORE_AREA = 1.08 1.08 139.32 72.36
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export REMOVE_ABC_BUFFERS = 0
