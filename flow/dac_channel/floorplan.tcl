@@ -23,13 +23,17 @@ read_sdc $::env(LEVEL_SDC)
 set band_fill 0.55
 set bank_fill 0.62
 
+# The port band is lower on the wide outline, and the trim code drivers that crowd into its east end
+# overflowed the M3 tracks there at 55%, so it is filled to 50%.
+set port_fill 0.50
+
 # port band along the south edge
 # The DAC port registers, the trim port registers and the bare observation and sysref capture registers
 # sit in one band under their pins, so the DAC retimer sees a short, even clock and data spread.
 set port_registers [port_registers [concat \
   [bus_bits dac_data 608] [bus_bits dac_trim 384] [bus_bits obs_phase 2] \
   [bus_bits obs_data 24] dac_sysref]]
-set band_height [expr {[cell_area $port_registers] / $band_fill / $core_width}]
+set band_height [expr {[cell_area $port_registers] / $port_fill / $core_width}]
 set band_top [row_floor [expr {$core_y1 + $band_height + 0.54}]]
 make_region port_band [list $core_x1 $core_y1 $core_x2 $band_top] $port_registers
 
