@@ -14,6 +14,8 @@ UTILIZATION_PCT = {"dac_channel": 58.0, "dac_backend": 52.0}
 SLVT_MAX_PCT = 28.0
 CHANNEL_MAX_UM = 10.0
 RESERVED_M7_PCT = 100.0 / 3
+ASPECT_RATIO = 3.5
+ASPECT_TOLERANCE = 0.1
 
 # Before the tree and hold repair a placed level lies up to ten points under its figure. A routed
 # level is held within two points of it either way.
@@ -96,6 +98,44 @@ def utilization(level, stage, config, components, sizes):
     result("utilization_pct", f"{percent:.1f}", f"{target:.0f} ({stage}: {target - below:.0f} to {target + above:.0f})",
            target - below <= percent <= target + above, "cells, taps and tree; macros and partitions by footprint")
     return percent
+
+
+def outline(level, text, units):
+    points = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not points:
+        raise ValueError("the DEF has no rectangular DIEAREA")
+    x1, y1, x2, y2 = (int(value) / units for value in points.groups())
+    width, height = x2 - x1, y2 - y1
+    ratio = width / height
+    say(f"die {width:.3f} x {height:.3f} um, {width * height:.0f} um2")
+    if level == "dac_backend":
+        result("aspect_ratio", f"{ratio:.2f}", f"{ASPECT_RATIO} +- {ASPECT_TOLERANCE}",
+               abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE, f"die {width:.3f} x {height:.3f} um")
+    else:
+        rows.append(("aspect_ratio", f"{ratio:.2f}", "none", "info", f"die {width:.3f} x {height:.3f} um"))
+
+
+def unit_counts(components):
+    """Placed instances by unit (the first part of the name), with the flow's own cells apart."""
+    units = {}
+    for name, master, status, _, _, _ in components:
+        if PHYSICAL_ONLY.match(master) or status == "UNPLACED":
+            continue
+        unit = re.match(r"^(u_[a-z]+)\d*[./]", name)
+        if unit:
+            key = unit[1]
+        elif re.match(r"^(clkbuf|clkload|delaybuf|cts)", name):
+            key = "clock tree"
+        elif re.match(r"^(hold|rebuffer|split|wire|input|output|place|load_slew|fanout|max_cap|max_length)", name):
+            key = "repair and port buffers"
+        else:
+            key = "other"
+        units[key] = units.get(key, 0) + 1
+    total = sum(units.values())
+    say(f"{total} placed instances, taps, fill and decap left out")
+    for key in sorted(units, key=lambda item: -units[item]):
+        say(f"  {key:<28} {units[key]:>7}")
+    rows.append(("placed_instances", str(total), "estimate only", "info", "taps, fill and decap left out"))
 
 
 def threshold_mix(components):
@@ -212,6 +252,8 @@ def main():
         sizes = read_lef_sizes(arguments.lef)
         config = read_config(arguments.config)
         say(f"{len(components)} components")
+        outline(arguments.level, text, units)
+        unit_counts(components)
         utilization(arguments.level, arguments.stage, config, components, sizes)
         counts = threshold_mix(components)
         if arguments.level == "dac_backend":
