@@ -736,34 +736,35 @@ Outline at RTL freeze
 The RTL is frozen from this release on. A later RTL change needs a reason from a report, a review or a
 failing test, and CI runs coverage as well as mutants from the freeze on.
 
-The areas below are measured on the routed layouts by the level counts script (cells with taps and the clock
-tree, fill and decap left out). The partition keeps its width of 132.624 um of core, which its south pins need,
-and takes its height from 58% utilization. Its core lies 1.08 um inside the die on every side.
+The areas below are measured on the routed layouts of the first outline by the level counts script (cells with
+taps and the clock tree, fill and decap left out). The block must be a rectangle about 3.5 times as wide as tall,
+and the partitions set its width, so the partition is made wide and low. Its core lies 1.08 um inside the die on
+every side, its width is a multiple of 0.432 um (the common step of the sites and of the M3 and M5 tracks) and its
+height a whole number of 0.27 um rows.
 
 .. code-block:: text
 
    partition cells             5,716 um2
    core at 58%                 9,855 um2
-   core height                 9,855 / 132.624 = 74.3 um, 275 rows of 0.27 um = 74.25 um
-   core                        132.624 x 74.25 = 9,847 um2 (58.0%)
-   die                         134.784 x 76.41 um = 10,299 um2
+   core                        138.24 x 71.28 um = 9,854 um2 (320 steps, 264 rows; 58.0%)
+   die                         140.4 x 73.44 um = 10,311 um2
 
-The top's core width is the four partitions and three 8.208 um channels, 4 x 134.784 + 3 x 8.208 = 563.76 um,
-and its height follows from 52% utilization with the partitions counted by this footprint:
+The top's core width is the four partitions and three 8.208 um channels, 4 x 140.4 + 3 x 8.208 = 586.224 um,
+and its height follows from 52% utilization with the partitions counted by their footprint:
 
 .. code-block:: text
 
    top cells                   4,992 um2
    SRAMs                       4,682 um2
-   partitions                 41,196 um2   (4 x 134.784 x 76.41)
-   total                      50,870 um2
-   core at 52%                97,827 um2
-   core height                97,827 / 563.76 = 173.5 um
-   die                        (563.76 + 2 x 8.64) x (173.5 + 2 x 1.08) = 581.04 x 175.7 um = 102,060 um2
+   partitions                 41,244 um2   (4 x 140.4 x 73.44)
+   total                      50,918 um2
+   core at 52%                97,919 um2
+   core height                97,919 / 586.224 = 167.03 um, 619 rows = 167.13 um
+   die                        (586.224 + 2 x 8.64) x (167.13 + 2 x 1.08) = 603.504 x 169.29 um = 102,168 um2
+   aspect                     603.504 / 169.29 = 3.56
 
-The die is thus 3.3 times as wide as tall. The routed layouts of this release keep the earlier outlines, a
-partition of 134.784 x 78.3 um at 56.6% and a top of 581.04 x 174.96 um at 53.3%, which lie within the routed
-ranges of the utilization targets.
+Under the partitions the core keeps its 3.24 um strip of port buffer rows, and above them the north band is
+90.45 um tall. The wider south edge gives the partition's 1,021 south pins 138 um in place of 133 um.
 
 Partitions
 ----------
@@ -777,11 +778,11 @@ south edge, in pin order.
 North band
 ----------
 
-The north band is about 78 um tall and is cut into four slices of 135 um, one above each partition. A slice holds
+The north band is about 90 um tall and is cut into four slices of 148.6 um, one above each partition. A slice holds
 its ingress pins and registers along the north edge, its two 64x64 SRAMs and its 256x64 SRAM (33.4 um wide side by
 side, 42 um tall), its reference delay and learning engine, and its boundary registers along the partition's north
 edge. The 192 sample bits of a channel thus run straight south for about 80 um on M5 and M7. A slice holds about
-1,170 um2 of SRAM and 600 um2 of cells in 10,530 um2, so the band is lightly filled and leaves room for the trunk
+1,170 um2 of SRAM and 600 um2 of cells in 13,400 um2, so the band is lightly filled and leaves room for the trunk
 and the sample routes. The packet lanes, registers, status and the cclk pin sit at the center of the north edge.
 
 Pins
