@@ -36,7 +36,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: their M6 supply pins meet the M7 straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dac_channel}
+# The band's M5 and M6 straps stop 1.08 um short of each partition, so that the routes into its north
+# pins can step aside where a strap stands right above a pin. Ending at the partition's edge, they left
+# shorts against its closed M6 there.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dac_channel} -halo 1.08
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: an M5 grid crosses their M4 supply pins and meets the band's M6 straps
