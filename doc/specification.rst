@@ -57,7 +57,8 @@ project's own scripts check the ones that sign-off does not measure.
    * - Static IR drop
      - 2% per rail in all, 0.5% inside a partition and 1.5% at the top
    * - Size
-     - partition 26,000 placed instances (ceiling 52,000 cells), top 15,000 (ceiling 30,000)
+     - partition 26,000 placed instances (ceiling 52,000 cells), top 15,000 (ceiling 30,000), first estimates
+       corrected to 38,000 and 39,000 in section Planned size
 
 The port budgets are listed with the ports in the interface specification.
 
@@ -141,85 +142,101 @@ M = 4 and jd = 3, the learning runs use D = 4 and j = 3.
 Units
 =====
 
-The partition holds the units below. Flop and instance counts are the first estimates, made at NUM_ACC = 64. The
+The partition holds the units below. Flop counts and the first instance estimates were made at NUM_ACC = 64,
+before the RTL. The placed counts come from the routed layout at NUM_ACC = 32 (section Planned size), and the
 trial synthesis figures are given in section Sizing parameter NUM_ACC.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 62 12 12
+   :widths: 14 50 12 12 12
 
    * - Unit
      - Function
      - Flops
-     - Instances
+     - First estimate
+     - Placed
    * - ``ch_fifo``
      - 8-entry FIFO of 194 bits (live word, reference word, sysref mark, lap bit), write and read counts set by
        alignment
      - 1,700
      - 4,500
+     - 5,912
    * - ``ch_remap``
      - eight samples to 31 thermometer and 7 binary cells, quad-switching encode, DAC port register
      - 1,500
      - 3,500
+     - 3,321
    * - ``ch_replica``
      - the two reference samples at the observed positions, and the edge sign of every pair for each of them
      - 400
      - 1,500
+     - 734
    * - ``ch_residual``
      - observation capture in the south port band, gain and offset applied to the reference, residual
        registered, r_0, r_1, their sum and their difference copied eight times, three side accumulators, gain and
        offset loops
      - 500
      - 2,200
+     - 2,435
    * - ``ch_corr``
      - NUM_ACC 24-bit saturating accumulators with a one-cycle update, snapshot bank and dump sequencer
      - 3,100
      - 13,000
+     - 9,904
    * - ``ch_trim``
      - 64 six-bit trim codes, dither LFSR, mean hold, 384-bit trim port register
      - 900
      - 2,500
+     - 6,430
    * - ``ch_ctrl``
      - reset synchronizers, command FIFO (cclk to dclk), response FIFO (dclk to cclk), registers, window timer and
        sequence, status
      - 700
      - 1,800
+     - 3,169
 
-The top holds the units below, with estimates for all four channels together.
+The top holds the units below, with counts for all four channels together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 58 12 12
+   :widths: 18 46 12 12 12
 
    * - Unit
      - Function
      - Flops
-     - Instances
+     - First estimate
+     - Placed
    * - ``top_ingress`` (x4)
      - ingress and sysref registers of a channel slice
      - 420
      - 500
+     - 776
    * - ``top_refdelay`` (x4)
      - reference SRAM write and read addressing, parity and tag check, reference register
      - 500
      - 1,500
+     - 2,527
    * - ``top_boundary`` (x4)
      - boundary registers for the live and reference words, 768 bits in all
      - 770
      - 900
+     - 1,544
    * - ``top_learn`` (x4)
      - dump intake, read-modify-write of the 256x64 SRAM, cleared flags, sweep count, sign-sign update,
        trim commands, store read answers
      - 1,200
      - 6,000
+     - 13,156
    * - ``top_packet``
      - packet decode, request queue, top registers, status lane
      - 800
      - 3,000
+     - 2,129
    * - ``top_chanif`` (x4)
      - command selection and response routing of a channel, dclk reset synchronizer
      - 200
      - 800
+     - 1,176
 
 A sample's top five bits select the 31 thermometer cells and its low seven bits drive the seven binary cells, so
 a sample needs 38 cells. Each cell has two switch pairs, A and B, so a sample gives 76 port bits and a word 608.
@@ -303,6 +320,45 @@ at 32 and 64. At 64 the accumulators of the other side add nothing, and their du
 Values above 64 are not supported. At 76 every binary pair would be learned separately, but 76 pairs at four
 phases need 304 long-term words where the store has 256, so such a value needs a new store layout and a new
 review.
+
+Planned size
+============
+
+The first estimate of 26,000 placed instances for the partition and 15,000 for the top was made before the RTL,
+at NUM_ACC = 64. NUM_ACC already stands at the bottom of its range, and the estimate is a plan, not a target, so
+it is corrected here from the routed layouts of the outline at RTL freeze. No logic was added or removed to move
+the count. The placed counts exclude taps, fill and decap, and the level counts script gives them by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - First estimate
+     - Planned at RTL freeze
+     - Ceiling of the limits
+   * - ``dac_channel``
+     - 26,000
+     - 38,000
+     - 52,000 synthesized cells x 1.5
+   * - ``dac_backend`` (own cells)
+     - 15,000
+     - 39,000
+     - 30,000 synthesized cells x 1.5
+
+Three causes account for the difference.
+
+* The trim codes (``ch_trim``, 6,430 placed against 2,500) keep 64 six-bit codes with their saturating steps,
+  the dither LFSR, the mean hold over all 64 codes and the 384-bit port register.
+* The sample FIFO (``ch_fifo``, 5,912 against 4,500) holds 8 x 194 bits with the write and read alignment,
+  the lap bit check and a read multiplexer for every bit.
+* Repair adds buffers that the first plan did not count: about 5,000 in the partition and 12,700 in the top
+  (5,110 for slew and load, 4,086 for hold, 3,327 for setup). The top's
+  learning engines (``top_learn``, 13,156 against 6,000) read, update and write back a 64-bit store word with
+  its cleared flags every cycle.
+
+The synthesized cell counts, which the limits' ceilings judge, stay within them (32,129 for the partition and
+20,711 for the top in their last whole sign-off runs).
 
 Learning
 ========
