@@ -65,3 +65,4 @@ export TNS_END_PERCENT = 100
 # the flow's repair without one.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/antennas.tcl
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
