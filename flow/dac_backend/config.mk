@@ -63,14 +63,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree and repair
-# The tree taps each partition's cclk pin early by the partition's own insertion, which its view
-# states, so the partition's write side lands at the mean of the top's registers. The SRAM clock pins
-# stay off the tree while it is built and are hung on it afterwards. Port budgets follow the tree, so
-# timing repair runs only after the SDC is read again with the tree built.
+# cclk runs from its pin on a planned trunk along the north band, with a drop into each slice, and
+# the tree builder builds only below the drops and behind the clock gates. Trunk nets and the upper
+# levels of the trees route on M6 and M7. Each tap tree takes its partition's cclk pin early by the
+# partition's own insertion, which its view states, and the taps are then brought to one mean. The
+# SRAM clock pins stay off the tree while it is built and are hung on it afterwards. Port budgets
+# follow the tree, so timing repair runs only after the SDC is read again with the tree built.
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export CTS_ARGS = -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export MIN_CLK_ROUTING_LAYER = M6
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

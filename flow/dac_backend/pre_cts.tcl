@@ -7,6 +7,9 @@ source $::env(LEVEL_DIR)/sram_clocks.tcl
 centre_clock_gates
 size_clock_gates 4
 
-# take the SRAM clock pins off the tree, then legalize
+# take the SRAM clock pins off the tree
 detach_sram_clocks
+
+# build the cclk trunk, then legalize
+source $::env(LEVEL_DIR)/cclk_trunk.tcl
 detailed_placement

@@ -99,9 +99,64 @@ proc tree_nets {port} {
   return $found
 }
 
-# hang every detached pin on a buffer of its own beside it, a twin of the nearest leaf buffer on the
-# same parent net, or back on its gate
-# Hung on a leaf net itself, a macro pin slowed that leaf and put its registers 50 to 65 ps late.
+# the nets above a net in the tree, nearest first, up to a net that is kept as built
+proc nets_above {net} {
+  set found {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [cell_kind $driver] ne "single"} {
+      break
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      break
+    }
+    lappend found $net
+  }
+  return $found
+}
+
+# mean late clock arrival at a list of pins, in ps
+proc late_arrival {iterms} {
+  set arrivals [lmap iterm $iterms {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# connect an input to the net of a list on which the macro pins behind it come nearest a time, and
+# return that arrival
+proc hang_nearest {input nets macro_pins target} {
+  set best ""
+  set best_arrival ""
+  foreach net $nets {
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [late_arrival $macro_pins]
+    $input disconnect
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  $input connect $best
+  return $best_arrival
+}
+
+# hang every detached pin back on its gate, or near the nearest leaf buffer of the tree: a clock gate
+# on the leaf or a net above it, a macro pin through a twin of the leaf buffer beside it
+# Each is hung on the net that brings the macro's clock nearest the leaf's registers. A macro pin
+# never goes on a leaf net itself, where it slowed that leaf and put its registers 50 to 65 ps late,
+# but a gate's clock pin is no heavier than a register's. A gate's own net is the clock root, a
+# whole trunk and tree early.
 proc attach_sram_clocks {port} {
   set block [ord::get_db_block]
   set leaves [tree_nets $port]
@@ -125,7 +180,7 @@ proc attach_sram_clocks {port} {
       continue
     }
 
-    # twin of the nearest leaf buffer, on the leaf buffer's input net
+    # the nearest leaf, its registers' arrival and the nets above it
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -134,30 +189,58 @@ proc attach_sram_clocks {port} {
       error "sram clocks: no leaf of the $port tree for [$inst getName]/$pin_name"
     }
     set leaf_buffer ""
-    foreach driver [$leaf getITerms] {
-      if {[$driver isOutputSignal]} {
-        set leaf_buffer [$driver getInst]
+    set registers {}
+    foreach pin [$leaf getITerms] {
+      if {[$pin isOutputSignal]} {
+        set leaf_buffer [$pin getInst]
+      } elseif {[cell_kind [$pin getInst]] eq "register"} {
+        lappend registers $pin
       }
     }
+    set target [late_arrival $registers]
     set parent ""
     foreach input [$leaf_buffer getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
         set parent [$input getNet]
       }
     }
+    set candidates [list $parent {*}[nets_above $parent]]
+
+    # a clock gate goes in by itself, with the macros behind it
+    if {[cell_kind $inst] eq "clock_gate"} {
+      set macro_pins {}
+      foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock]} {
+          lappend macro_pins $pin
+        }
+      }
+      if {[llength $macro_pins] == 0} {
+        $iterm connect $parent
+      } else {
+        set arrival [hang_nearest $iterm [linsert $candidates 0 $leaf] $macro_pins $target]
+        puts [format "sram clocks: %s on %s, its macros at %.1f ps against %.1f" [$inst getName] \
+          [[$iterm getNet] getName] $arrival $target]
+      }
+      incr attached
+      continue
+    }
+
+    # a macro pin through a twin of the leaf buffer beside it
     set name "[$inst getName]_${pin_name}_buffer"
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [output_iterm $buffer] connect $net
-    foreach input [$buffer getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getSigType] ni {POWER GROUND}} {
-        $input connect $parent
-      }
-    }
     $iterm connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    foreach input [$buffer getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getSigType] ni {POWER GROUND}} {
+        set arrival [hang_nearest $input $candidates [list $iterm] $target]
+        puts [format "sram clocks: %s/%s on %s, at %.1f ps against %.1f" [$inst getName] $pin_name \
+          [[$input getNet] getName] $arrival $target]
+      }
+    }
     incr attached
   }
   global_connect
