@@ -96,6 +96,94 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - 0
      - 38,807
      - 4,766
+   * - Outline at RTL freeze, port band at 55%
+     - aa7fe0e
+     - dac_channel
+     - global routing (overflow, stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - n/a
+     - n/a
+     - n/a
+   * - Port band at 50%, whole sign-off run (sign-off command)
+     - 0a7d672
+     - dac_channel
+     - GDS
+     - +49.2
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 38,028
+     - 5,668
+   * - M5 pairs every 2.16 um (not kept)
+     - 0841ba8
+     - dac_channel
+     - global routing (overflow, stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 5
+     - n/a
+     - n/a
+     - n/a
+   * - M6 pairs every 2.7 um (not kept)
+     - 0841ba8
+     - dac_channel
+     - global routing (overflow, stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 2
+     - n/a
+     - n/a
+     - n/a
+   * - M6 pairs every 2.7 um, a fifth of the tracks kept, whole sign-off run (sign-off command)
+     - 958308c
+     - dac_channel
+     - GDS
+     - +26.7
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 38,632
+     - 5,708
+   * - Outline at RTL freeze, straps ending at the partitions
+     - aa7fe0e
+     - dac_backend
+     - detailed routing (76 violations, stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 76
+     - n/a
+     - n/a
+   * - Straps 1.08 um short of the partitions
+     - caaef37
+     - dac_backend
+     - GDS
+     - +28.9
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 39,155
+     - 5,033
+   * - On the partition of 958308c, builder's cclk tree, whole sign-off run (sign-off command)
+     - 958308c
+     - dac_backend
+     - GDS
+     - +14.7
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 38,929
+     - n/a
 
 Records:
 
@@ -103,3 +191,4 @@ Records:
 - `Static IR drop at the top and the bump array <top-ir-drop.rst>`_
 - `Gate-level simulation from random starts <gate-simulation.rst>`_
 - `Whole sign-off runs of both levels <whole-signoff.rst>`_
+- `Outline at RTL freeze <outline-at-freeze.rst>`_
