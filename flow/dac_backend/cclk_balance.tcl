@@ -29,7 +29,7 @@ proc insert_delay {loads master name x y} {
   set block [ord::get_db_block]
   for {set index 0} {[$block findInst ${name}_delay$index] ne "NULL"} {incr index} {}
   set buffer [odb::dbInst_create $block $master ${name}_delay$index]
-  set net [odb::dbNet_create $block ${name}_delay$index]
+  set net [odb::dbNet_create $block ${name}_delay${index}_net]
   $net setSigType CLOCK
   set source [[lindex $loads 0] getNet]
   foreach iterm $loads {

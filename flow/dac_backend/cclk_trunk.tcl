@@ -14,6 +14,7 @@ proc box_centre {box} {
 
 # a trunk buffer on the row site nearest a point (database units), driven by a net, and the new net
 # that it drives
+# The net takes the buffer's name with _net, since a netlist can't give a cell and a wire one name.
 # Rows stop beside the macros, so the nearest row may lie off the point. The legalizer then only
 # settles the buffer among its neighbours.
 proc trunk_buffer {name master x y input} {
@@ -47,7 +48,7 @@ proc trunk_buffer {name master x y input} {
       $iterm connect $input
     }
   }
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [output_iterm $buffer] connect $output
   return $output
