@@ -71,7 +71,8 @@
       "+test=sysref",
       "+test=packets",
       "+test=store_collision",
-      "+test=gain_step"
+      "+test=gain_step",
+      "+test=store_exact"
     ]
   },
   "spec": "doc/specification.rst",
