@@ -537,17 +537,17 @@ Mean hold of the trim codes
 ---------------------------
 
 The gain loop absorbs an error that all pairs share. A common trim error would then be left in place, and the
-codes could drift together to 0 or 63. On every update end the partition therefore holds the mean of each side.
+codes could drift together to 0 or 63. On every update end the partition therefore holds the mean of all 64
+codes.
 
-- If the sum of the 32 A codes (even k) is at least 32 x 33 = 1,056, every A code moves down by one, saturating
-  at 0.
-- If that sum is at most 32 x 31 = 992, every A code moves up by one, saturating at 63.
-- The B codes (odd k) are held in the same way.
+- If the sum of the 64 codes is at least 64 x 33 = 2,112, every code moves down by one, saturating at 0.
+- If that sum is at most 64 x 31 = 1,984, every code moves up by one, saturating at 63.
 
-The partition applies the update end only after every earlier trim command has reached the code sums. This keeps
-the mean of each side within one code of 32, and the difference between the sides with it. A delay that all pairs
-of one side share is therefore trimmed by one code at most. Trim updates should start only after g and o have
-settled (section Bring-up).
+The two sides are held together, not apart. The sides learn in alternate windows, so the gain loop can't absorb a
+delay that only one side's pairs share, and a hold of each side on its own would undo that side's trim. The
+partition applies the update end only after every earlier trim command has reached the code sum. This keeps the
+mean of all codes within one code of 32. Trim updates should start only after g and o have settled (section
+Bring-up).
 
 Store port
 ----------
@@ -1068,7 +1068,7 @@ pair's switching sign.
 Here s_k is the switching sign at the DAC port, not the edge sign of the correlation. The receiver takes M = 4,
 jd = 3 and a phase delay of 2 cycles unless a run says otherwise, so the runs use D = 4 and j = 3. Learning is
 taken to have converged when every code is within one code of 32 - sense x skew_k. This holds while the mean of
-skew_k over each side is within one code of zero, because of the mean hold.
+skew_k over all 64 pairs is within one code of zero, because of the mean hold.
 
 .. list-table::
    :header-rows: 1
@@ -1083,19 +1083,41 @@ skew_k over each side is within one code of zero, because of the mean hold.
      - a modeled skew on some pairs is trimmed out after ABS_SUM has confirmed the alignment, and the run prints
        ``FIGURE windows_per_sweep``
    * - ``learn_polarity``
-     - the DAC model's trim sense each way, converging only with the matching polarity bit
+     - the DAC model's trim sense each way, converging only with the matching polarity bit, while partition reads
+       hold each channel's command port in turn
    * - ``receiver_error``
      - receiver gain error and offset with and without skew
    * - ``gain_step``
      - a step of the receiver's gain during learning, with the codes' mean held at 32
-   * - ``reset_cclk``, ``reset_dclk``
-     - each reset alone in mid-traffic, with an access in the first cycle after it ends
+   * - ``reset_cclk``
+     - the cclk reset alone in mid-traffic, with an access in the first cycle after it ends
+   * - ``reset_dclk``
+     - each channel's dclk reset alone in mid-traffic, channel 0 to 3 in turn, with an access in the first cycle
+       after each ends
    * - ``sysref``
-     - later sysrefs on and off the count, to every domain and to one
+     - later sysrefs on and off the count, to every domain and to one, an ingress sysref alone while an ARM is on
+       its way to the read side, and a read side that slips by six cycles
    * - ``packets``
-     - packet configuration, status, back-pressure and rejects
+     - packet configuration, status, back-pressure and rejects, window restarts and the dither
    * - ``store_collision``
-     - merges, store reads and update reads on one store word
+     - merges, store reads and update reads on one store word, a trim write and a step of one pair in one cycle,
+       and one update of every channel from a store that no longer changes, with the command ports held
+   * - ``store_exact``
+     - store words and ABS_SUM against window values computed exactly for fixed words at several window lengths,
+       guards, gains and offsets, and the mean hold at both edges of its band
+
+In every run in which trims step, each change of the trim port must be a written code, a step of one pair by one
+code or a mean hold of every code, and STEPS must equal the steps seen. The update in ``store_collision`` is
+checked code by code against the pair totals read from the store before it.
+
+The reset runs reset one domain at a time while samples flow and learning is on. ``reset_cclk`` holds cclk in
+reset for 12 cycles in the middle of a window. The first packet is offered from the first cycle after the
+release, and must be taken at the first edge with ``pkt_ready`` high, at most 4 cycles after the release, and
+answered once with the register's reset value. ``reset_dclk`` holds each channel's dclk in reset for 40 cycles.
+During each reset, packets for that partition are rejected while its top registers answer, and the other
+channels keep their port words, trims and window spacing. A TRIM write is offered in the first cycle after the
+release, and must be either rejected or carried out once, which a read behind it tells. The partition's own
+bench is this bench, so the same runs reset the partition's ports at both levels.
 
 The project's own scripts add a four-state simulation of the reset in which no control output is unknown, the scan
 chain flush, flat timing across the hierarchy, and the region table.
