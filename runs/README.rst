@@ -192,3 +192,4 @@ Records:
 - `Gate-level simulation from random starts <gate-simulation.rst>`_
 - `Whole sign-off runs of both levels <whole-signoff.rst>`_
 - `Outline at RTL freeze <outline-at-freeze.rst>`_
+- `Mutants at both levels <mutants.rst>`_
