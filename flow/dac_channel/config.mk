@@ -56,7 +56,10 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export CTS_ARGS = -max_skew 20 -no_timing
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# The hold margin covers the error of the repair's global route estimate against sign-off's extraction
+# (run record Hold repair of the partition and its margin): at 12 ps sign-off keeps about +3.5 ps at FF,
+# and half of the hold buffers of a 20 ps margin, nearly all on scan inputs, are saved.
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
