@@ -35,6 +35,17 @@ write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   write_def $out/$level.def
+
+  # open the reserved M7 stripes in the abstract
+  # The DEF keeps them as routing blockages for the chip's own flow, but the abstract writer would turn
+  # them into obstructions and close the stripes to the chip's routes.
+  set m7 [[ord::get_db_tech] findLayer M7]
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m7} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+
   set core [$block getCoreArea]
   foreach layer $::env(VIEW_CLOSED_LAYERS) {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \

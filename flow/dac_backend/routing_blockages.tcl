@@ -5,11 +5,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m7 [[ord::get_db_tech] findLayer M7]
 set strap_x {}
+set strap_edges {}
 foreach supply {VDD VSS} {
   foreach swire [[$block findNet $supply] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $m7} {
         lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend strap_edges [list [$box xMin] [$box xMax]]
       }
     }
   }
@@ -31,8 +33,23 @@ while {$x - $pitch >= [$die xMin]} {
 }
 set first $x
 set stripes 0
+# A stripe that meets a strap off the pattern, such as one that the grid adds in a channel between
+# partitions, moves aside by the overlap and the M7 spacing, so that no supply metal stands in it.
+set spacing [$m7 getSpacing]
 for {} {$x + $width <= [$die xMax]} {incr x $pitch} {
-  odb::dbObstruction_create $block $m7 $x [$die yMin] [expr {$x + $width}] [$die yMax]
+  set left $x
+  foreach edges $strap_edges {
+    lassign $edges strap_left strap_right
+    if {$strap_right + $spacing > $left && $strap_left - $spacing < $left + $width} {
+      if {($strap_left + $strap_right) / 2 > $left + $width / 2} {
+        set left [expr {$strap_left - $spacing - $width}]
+      } else {
+        set left [expr {$strap_right + $spacing}]
+      }
+      puts "blockages: the stripe at x = [expr {$x / double($dbu)}] um moves to [expr {$left / double($dbu)}] um, clear of a strap"
+    }
+  }
+  odb::dbObstruction_create $block $m7 $left [$die yMin] [expr {$left + $width}] [$die yMax]
   incr stripes
 }
 puts "blockages: $stripes M7 stripes of 3.6 um from x = [expr {$first / double($dbu)}] um"
