@@ -96,11 +96,25 @@ for {set index 0} {$index < $slices} {incr index} {
   lappend drop_x [lindex [box_centre [[[lindex $partitions $index] findITerm cclk] getBBox]] 0]
 }
 
+# the port registers on cclk
+# Each slice's ingress registers get a tap of their own, so that their small tree is balanced to the
+# clock's mean like every other tap. Left among the slice's other sinks, the far ones ended up to
+# 27 ps past the mean, over the 25 ps that the port registers are allowed.
+set port_names {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(ing_data|ing_sysref|pkt_data|pkt_valid|pkt_ready|sts_data|sts_valid)} [$bterm getName]]} {
+    lappend port_names [$bterm getName]
+  }
+}
+set port_insts [port_registers $port_names]
+puts "cclk trunk: [llength $port_insts] port registers"
+
 # sort the sinks into the slices and the centre
 # Units without a channel number (packet lanes, status, the reset synchronizer and the top's own
 # registers) form the centre. Every other sink belongs to the slice it stands in.
 set centre_sinks {}
 set slice_sinks [lrepeat $slices {}]
+set slice_ports [lrepeat $slices {}]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set unit [lindex [split [$inst getName] .] 0]
@@ -113,12 +127,16 @@ foreach iterm [$clock_net getITerms] {
     set x [lindex [box_centre [$inst getBBox]] 0]
     for {set index 0} {$index < $slices - 1 && $x >= [lindex $slice_east $index]} {incr index} {}
   }
-  lset slice_sinks $index [concat [lindex $slice_sinks $index] [list $iterm]]
+  if {[lsearch -exact $port_insts $inst] >= 0} {
+    lset slice_ports $index [concat [lindex $slice_ports $index] [list $iterm]]
+  } else {
+    lset slice_sinks $index [concat [lindex $slice_sinks $index] [list $iterm]]
+  }
 }
 for {set index 0} {$index < $slices} {incr index} {
-  puts [format "cclk trunk: slice %d from %.3f to %.3f um, %d sinks" $index \
+  puts [format "cclk trunk: slice %d from %.3f to %.3f um, %d sinks and %d port registers" $index \
     [expr {[lindex $slice_west $index] / double($dbu)}] [expr {[lindex $slice_east $index] / double($dbu)}] \
-    [llength [lindex $slice_sinks $index]]]
+    [llength [lindex $slice_sinks $index]] [llength [lindex $slice_ports $index]]]
 }
 puts "cclk trunk: centre, [llength $centre_sinks] sinks"
 
@@ -148,6 +166,8 @@ set trunk_nets [list [$clock_net getName]]
 set root_net [trunk_buffer cclk_trunk_root $trunk_master $pin_x $pin_y $clock_net]
 lappend trunk_nets [$root_net getName]
 set tap_nets {}
+set port_taps {}
+set port_sinks {}
 for {set index 0} {$index < $slices} {incr index 2} {
   set branch_net [trunk_buffer cclk_trunk_branch$index $trunk_master [lindex $branch_x [expr {$index / 2}]] \
     $trunk_y $root_net]
@@ -155,6 +175,16 @@ for {set index 0} {$index < $slices} {incr index 2} {
   foreach drop [list $index [expr {$index + 1}]] {
     if {$drop < $slices} {
       lappend tap_nets [trunk_buffer cclk_drop$drop $drop_master [lindex $drop_x $drop] $trunk_y $branch_net]
+      set ports [lindex $slice_ports $drop]
+      if {[llength $ports] > 0} {
+        set total 0
+        foreach iterm $ports {
+          incr total [lindex [box_centre [[$iterm getInst] getBBox]] 0]
+        }
+        lappend port_taps [trunk_buffer cclk_drop${drop}_ports $drop_master [expr {$total / [llength $ports]}] \
+          $trunk_y $branch_net]
+        lappend port_sinks $ports
+      }
     }
   }
 }
@@ -171,10 +201,17 @@ foreach tap $tap_nets sinks $slice_sinks {
     $iterm connect $tap
   }
 }
+foreach tap $port_taps sinks $port_sinks {
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+}
 foreach iterm $centre_sinks {
   $iterm disconnect
   $iterm connect $centre_tap
 }
+lappend tap_nets {*}$port_taps
 lappend tap_nets $centre_tap
 global_connect
 
