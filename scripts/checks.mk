@@ -43,8 +43,146 @@ level-counts-case:
 	grep "FAIL utilization_pct" $(CHECKS)/counts/dac_backend_case.log
 	@echo "level-counts-case: the narrow core was refused"
 
+# placement of both levels for the region table's slice rows, read by the flat timing session, which
+# takes the newer of each level's sign-off and flow DEF
+REGION_TOP_DEF ?= $(BUILD)/signoff/dac_backend/layout/final.def $(BUILD)/dac_backend/final/dac_backend.def
+REGION_PARTITION_DEF ?= $(BUILD)/signoff/dac_channel/layout/final.def $(BUILD)/dac_channel/final/dac_channel.def
+export REGION_TOP_DEF REGION_PARTITION_DEF
+
+# committed results, written from the checks' measurements
+# Each is written even when its check fails, and the target then fails too, so that a failing figure
+# is kept with the rest.
+RESULTS ?= runs
+inputs_note = dac_channel from $$(cmp -s $(CHECKS)/inputs/dac_channel/dac_channel.v $(dac_channel_CHECK_RUN)/layout/final.v \
+  && echo "its sign-off run" || echo "the flow") with $$(cat $(CHECKS)/inputs/dac_channel/dac_channel.parasitics) parasitics, \
+  dac_backend from $$(cmp -s $(CHECKS)/inputs/dac_backend/dac_backend.v $(dac_backend_CHECK_RUN)/layout/final.v \
+  && echo "its sign-off run" || echo "the flow") with $$(cat $(CHECKS)/inputs/dac_backend/dac_backend.parasitics) parasitics
+
+.PHONY: region-table-result flat-timing-result
+region-table-result:
+	@status=0; $(MAKE) --no-print-directory region-table || status=1; \
+	$(PYTHON) scripts/region_table.py --target region-table-result --out $(RESULTS)/region-table.txt \
+	  --note "Netlists: $(inputs_note)." --measurements \
+	  $(CHECKS)/regions/dac_channel_slow.tsv $(CHECKS)/regions/dac_channel_fast.tsv \
+	  $(CHECKS)/regions/flat_slow/regions.tsv $(CHECKS)/regions/flat_fast/regions.tsv > /dev/null || status=1; \
+	echo "region-table-result: wrote $(RESULTS)/region-table.txt, status $$status"; exit $$status
+
+flat-timing-result:
+	@status=0; $(MAKE) --no-print-directory flat-timing || status=1; \
+	$(PYTHON) scripts/flat_results.py --flat $(CHECKS)/flat --out $(RESULTS)/flat-timing.txt \
+	  --note "Netlists: $(inputs_note)." > /dev/null || status=1; \
+	echo "flat-timing-result: wrote $(RESULTS)/flat-timing.txt, status $$status"; exit $$status
+
+# five worst setup and hold paths of a level's sign-off run, for its run record
+WORST_LEVEL ?= dac_channel
+WORST_RUN ?= $(BUILD)/signoff/$(WORST_LEVEL)
+
+.PHONY: worst-paths worst-paths-case
+worst-paths:
+	mkdir -p $(CHECKS)/worst_paths
+	$(PYTHON) scripts/worst_paths.py $(WORST_RUN) | tee $(CHECKS)/worst_paths/$(WORST_LEVEL).txt
+
+# A sign-off run whose hold report was cut off in the middle of a path must be refused.
+worst-paths-case:
+	@echo "worst-paths-case: a run folder with a cut hold report must fail"
+	mkdir -p $(CHECKS)/worst_paths
+	if $(PYTHON) scripts/worst_paths.py tests/cases/worst_paths_cut_report > $(CHECKS)/worst_paths/case.log 2>&1; then \
+	  echo "worst-paths-case: the cut report passed" >&2; exit 1; fi
+	grep "worst_paths: FAIL" $(CHECKS)/worst_paths/case.log
+	@echo "worst-paths-case: the cut report was refused"
+
 # every project check, and every check once on its bad input
 # Run them one at a time: the timing sessions use two threads each, side by side.
 .PHONY: checks checks-cases
-checks: scan-flush-dac_channel scan-flush-dac_backend reset-known flat-timing region-table level-counts
-checks-cases: scan-flush-case reset-known-case flat-timing-case region-table-case level-counts-case
+checks: scan-flush-dac_channel scan-flush-dac_backend reset-known flat-timing-result region-table-result level-counts \
+  abstract-vs-flat handoff-views
+checks-cases: scan-flush-case reset-known-case flat-timing-case region-table-case level-counts-case worst-paths-case \
+  abstract-vs-flat-case handoff-views-case
+
+# The partition's timing view against its layout: the top's boundary paths timed once through
+# dac_channel_LEVEL.lib and once flat, a corner a session, one session at a time
+# handoff-views reads each hand-off view as the chip's integrator would. Outputs go to
+# build/handoff-check/, and each -case target runs a check once on a bad input.
+STA ?= sta
+HANDOFF_CHECK ?= $(BUILD)/handoff-check
+AVF_OUT ?= $(HANDOFF_CHECK)/abstract-vs-flat
+AVF_LIMIT_PS ?= 5
+AVF_BARE_PCT ?= 1
+AVF_TOP_CLOCKS ?= propagated
+AVF_TOP_NETLIST ?= $(BUILD)/dac_backend/final/dac_backend.v
+AVF_TOP_SPEF ?= $(BUILD)/dac_backend/final/dac_backend.spef
+AVF_PARTITION_NETLIST ?= $(BUILD)/dac_channel/final/dac_channel.v
+AVF_PARTITION_SPEF ?= $(BUILD)/dac_channel/final/dac_channel.spef
+AVF_VIEWS ?= $(BUILD)/dac_channel/views
+slow_AVF_LIBS = $(SS_LIBS) $(SRAM_LIBS)
+fast_AVF_LIBS = $(FF_LIBS) $(SRAM_LIBS)
+
+# run_avf: out folder, mode, corner, partition view, extra variables
+define run_avf
+	@echo "abstract-vs-flat: $(2) at $(3)"
+	@mkdir -p $(1)
+	@AVF_MODE=$(2) AVF_CORNER=$(3) AVF_OUT=$(1) AVF_TOP_CLOCKS=$(AVF_TOP_CLOCKS) AVF_LIBS="$($(3)_AVF_LIBS)" \
+	AVF_PARTITION_LIB=$(4) AVF_PARTITION_NETLIST=$(AVF_PARTITION_NETLIST) AVF_PARTITION_SPEF=$(AVF_PARTITION_SPEF) \
+	AVF_TOP_NETLIST=$(AVF_TOP_NETLIST) AVF_TOP_SPEF=$(AVF_TOP_SPEF) AVF_TOP_SDC=constraints/dac_backend.func.sdc \
+	AVF_PARTITION_SDC=constraints/dac_channel.func.sdc AVF_BARE_PCT=$(AVF_BARE_PCT) $(5) \
+	timeout $(CHECK_TIMEOUT) $(STA) -no_splash -exit scripts/abstract_vs_flat.tcl > $(1)/$(2).log 2>&1 \
+	  || { tail -5 $(1)/$(2).log; exit 1; }
+	@grep "^abstract_vs_flat:" $(1)/$(2).log
+endef
+
+.PHONY: abstract-vs-flat abstract-vs-flat-case handoff-views handoff-views-case
+abstract-vs-flat:
+	rm -rf $(AVF_OUT)
+	$(call run_avf,$(AVF_OUT)/slow,abstract,slow,$(AVF_VIEWS)/dac_channel_slow.lib)
+	$(call run_avf,$(AVF_OUT)/slow,flat,slow,$(AVF_VIEWS)/dac_channel_slow.lib)
+	$(call run_avf,$(AVF_OUT)/fast,abstract,fast,$(AVF_VIEWS)/dac_channel_fast.lib)
+	$(call run_avf,$(AVF_OUT)/fast,flat,fast,$(AVF_VIEWS)/dac_channel_fast.lib)
+	@status=0; for corner in slow fast; do \
+	  $(PYTHON) scripts/abstract_vs_flat.py --abstract $(AVF_OUT)/$$corner/abstract.tsv --flat $(AVF_OUT)/$$corner/flat.tsv \
+	    --liberty $(AVF_VIEWS)/dac_channel_$$corner.lib --corner $$corner --limit $(AVF_LIMIT_PS) \
+	    --note "top clocks $(AVF_TOP_CLOCKS)" --out $(AVF_OUT)/$$corner/table.txt || status=1; \
+	done; exit $$status
+
+# The fast corner timed with the slow view, which is what a view written with both corners loaded
+# gives, must fail against the fast flat run.
+abstract-vs-flat-case:
+	@echo "abstract-vs-flat-case: the fast corner through the slow view must fail"
+	test -f $(AVF_OUT)/fast/flat.tsv || { echo "abstract-vs-flat-case: run abstract-vs-flat first" >&2; exit 1; }
+	rm -rf $(AVF_OUT)/case
+	$(call run_avf,$(AVF_OUT)/case,abstract,fast,$(AVF_VIEWS)/dac_channel_slow.lib)
+	if $(PYTHON) scripts/abstract_vs_flat.py --abstract $(AVF_OUT)/case/abstract.tsv --flat $(AVF_OUT)/fast/flat.tsv \
+	  --liberty $(AVF_VIEWS)/dac_channel_slow.lib --corner fast --limit $(AVF_LIMIT_PS) \
+	  --out $(AVF_OUT)/case/table.txt > $(AVF_OUT)/case/compare.log; then \
+	  echo "abstract-vs-flat-case: the slow view passed at the fast corner" >&2; exit 1; fi
+	grep -m3 "^FAIL .*optimistic" $(AVF_OUT)/case/compare.log
+	@echo "abstract-vs-flat-case: the slow view was refused"
+
+# the hand-off folder once make handoff has filled it, else each level's views and constraints
+handoff_dir = $(if $(wildcard $(BUILD)/handoff/$(1)/$(1).lef),$(BUILD)/handoff/$(1),$(BUILD)/$(1)/views)
+handoff_sdc = $(if $(wildcard $(BUILD)/handoff/$(1)/$(1).func.sdc),$(BUILD)/handoff/$(1),constraints)
+
+# run_handoff_views: level, views folder, output, extra options
+define run_handoff_views
+	$(PYTHON) scripts/handoff_views.py --level $(1) --lef $(2)/$(1).lef --def $(2)/$(1).def \
+	  --lib slow=$(2)/$(1)_slow.lib fast=$(2)/$(1)_fast.lib typical=$(2)/$(1)_typical.lib \
+	  --sdc func=$(call handoff_sdc,$(1))/$(1).func.sdc shift=$(call handoff_sdc,$(1))/$(1).shift.sdc \
+	  --out $(3) $(4)
+endef
+
+handoff-views:
+	@status=0; \
+	$(call run_handoff_views,dac_channel,$(call handoff_dir,dac_channel),$(HANDOFF_CHECK)/views/dac_channel.txt) || status=1; \
+	$(call run_handoff_views,dac_backend,$(call handoff_dir,dac_backend),$(HANDOFF_CHECK)/views/dac_backend.txt) || status=1; \
+	exit $$status
+
+# The partition's slow view handed over as its fast one must fail.
+handoff-views-case:
+	@echo "handoff-views-case: the slow view in place of the fast one must fail"
+	mkdir -p $(HANDOFF_CHECK)/views_case
+	if $(PYTHON) scripts/handoff_views.py --level dac_channel --lef $(call handoff_dir,dac_channel)/dac_channel.lef \
+	  --lib slow=$(call handoff_dir,dac_channel)/dac_channel_slow.lib fast=$(call handoff_dir,dac_channel)/dac_channel_slow.lib \
+	  --sdc func=constraints/dac_channel.func.sdc shift=constraints/dac_channel.shift.sdc \
+	  --out $(HANDOFF_CHECK)/views_case/dac_channel.txt > $(HANDOFF_CHECK)/views_case/run.log; then \
+	  echo "handoff-views-case: the slow view passed as the fast one" >&2; exit 1; fi
+	grep "FAIL lib/fast_below_slow" $(HANDOFF_CHECK)/views_case/run.log
+	@echo "handoff-views-case: the slow view was refused"

@@ -18,13 +18,15 @@ proc say {message} {
   flush stdout
 }
 
-proc figure {name value limit verdict {note ""}} {
-  global figures failures
+proc figure {name value limit verdict {note ""} {start ""} {end ""}} {
+  global figures failures table_rows
   lappend figures [format "%-36s %10s  %-12s %-6s %s" $name $value $limit $verdict $note]
+  lappend table_rows [list $name $value $limit $verdict $note $start $end]
   if {$verdict eq "FAIL"} {
     lappend failures "$name $value (limit $limit) $note"
   }
 }
+set table_rows {}
 
 # read the libraries of one corner and both netlists
 say "corner $corner, top $top_stage, partition $partition_stage, parasitics $parasitics"
@@ -175,20 +177,21 @@ proc worst {name delay arguments} {
   puts $report "==== $name ($delay)"
   with_output_to_variable text {report_checks -path_delay $delay -format full_clock_expanded -digits 1 {*}$arguments}
   puts $report $text
-  return [get_property $worst_end slack]
+  return [list [get_property $worst_end slack] [get_full_name [get_property $worst_end startpoint]] \
+    [get_full_name [get_property $worst_end endpoint]]]
 }
 
 proc judge {name delay arguments} {
   global corner
-  set slack [worst $name $delay $arguments]
+  lassign [worst $name $delay $arguments] slack start end
   set kind [expr {$delay eq "max" ? "setup" : "hold"}]
   set judged [expr {$kind eq "hold" || $corner eq "slow"}]
   if {$slack eq ""} {
     figure "${name}_${kind}_ps" "none" ">= 0" FAIL "no constrained path"
   } elseif {!$judged} {
-    figure "${name}_${kind}_ps" [format %.1f $slack] ">= 0" info "setup is judged at the slow corner"
+    figure "${name}_${kind}_ps" [format %.1f $slack] ">= 0" info "setup is judged at the slow corner" $start $end
   } else {
-    figure "${name}_${kind}_ps" [format %.1f $slack] ">= 0" [expr {$slack >= 0 ? "pass" : "FAIL"}]
+    figure "${name}_${kind}_ps" [format %.1f $slack] ">= 0" [expr {$slack >= 0 ? "pass" : "FAIL"}] "" $start $end
   }
 }
 
@@ -212,9 +215,10 @@ foreach channel {0 1 2 3} {
 
 # every path of the flat design
 foreach delay {max min} {
-  set slack [worst all $delay {}]
+  lassign [worst all $delay {}] slack start end
   set kind [expr {$delay eq "max" ? "setup" : "hold"}]
-  figure all_${kind}_ps [expr {$slack eq "" ? "none" : [format %.1f $slack]}] ">= 0" info "every path, judged by each level's sign-off"
+  figure all_${kind}_ps [expr {$slack eq "" ? "none" : [format %.1f $slack]}] ">= 0" info \
+    "every path, judged by each level's sign-off" $start $end
 }
 close $report
 
@@ -286,6 +290,12 @@ foreach failure $failures {
   puts $summary "FAIL $failure"
 }
 close $summary
+set figures_file [open $out/figures.tsv w]
+puts $figures_file [join {figure value limit result note start end corner stage parasitics} "\t"]
+foreach row $table_rows {
+  puts $figures_file [join [concat $row $corner $stage $parasitics] "\t"]
+}
+close $figures_file
 puts [exec cat $out/summary.txt]
 puts [exec cat $out/cclk.txt]
 if {[llength $failures] > 0} {
