@@ -1,16 +1,298 @@
 Integration notes
 =================
 
-``dac_backend`` is delivered as a hardened block for the chip's top level. It is a rectangle of 581.04 by
-174.96 um with its four channel partitions along the south edge, each facing its DAC core, and the
-ingress, packet and status lanes on the north edge. This note gives what you need to place it, feed it,
-route over it and time it. The ports, formats and registers are in the interface document, and the reasons
-for the floorplan and the clocking are in the specification.
+``dac_backend`` is delivered as a hardened block for the chip's top level. It is a rectangle of 603.504 by
+169.29 um. Its four channel partitions, ``u_ch0`` to ``u_ch3``, stand in a row along the south edge, each
+facing its DAC core, and the north band above them holds the ingress registers, the reference and
+accumulator SRAMs, the learning engines, the packet and status lanes and the cclk distribution. This note
+gives what you need to place the block, feed it, route over it, clock it, bring it up and time it. The
+ports, word formats and registers are in the interface specification, and the reasons for the floorplan and
+the clocking are in the specification.
+
+Figures in square brackets marked *pending* are not yet measured on this outline and are filled in from the
+release run. Every power, IR drop and timing figure that includes the SRAMs rests on their typical-only
+views, and every figure taken through a timing view rather than the layout is an abstract's. Both kinds are
+marked as estimates.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (um, block coordinates)
+   * - die
+     - (0, 0) to (603.504, 169.29)
+   * - core
+     - (8.64, 1.08) to (594.864, 168.21)
+   * - port buffer rows along the south core edge
+     - 3.24 tall, y = 1.08 to 4.32
+   * - partition ``u_chN``, 140.4 x 73.44, R0
+     - lower left at x = 8.64 + 148.608 N, y = 4.32 (x = 8.64, 157.248, 305.856 and 454.464)
+   * - channels between partitions
+     - 8.208 wide
+   * - north band
+     - y = 77.76 to 168.21, 90.45 tall, cut into four slices of 148.608 above the partitions
+
+Place the block R0. A mirror about the y axis (MY) keeps the partitions on the south edge but reverses the
+order of the channels and of every partition's DAC pins, so it can be used only with DAC cores mirrored to
+match. Any other orientation turns the partitions away from their DAC cores.
+
+Pins
+----
+
+Every signal pin lies on M5, on the north or the south edge. The south pins of channel N stand directly
+below the partition pins that they drive or that drive them, in the DAC core's cell order, so each DAC net
+crosses only the 4.32 um strip of port buffers between the die edge and the partition. The ingress word of
+channel N stands above its partition, bit i of the channel over the partition's ``smp_live`` bit i, and each
+partition's scan ports stand above the partition's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Ports
+     - Pins
+   * - south
+     - under partition N, x = 9.804 to 147.9 um for channel 0 and 148.608 um further for each channel
+     - ``dacN_data`` (608), ``dacN_trim`` (384), ``obsN_phase`` (2), ``obsN_data`` (24), ``dacN_sysref``,
+       ``dclkN``, ``dclkN_rst_n``
+     - 1,021 per channel, 4,084 in all
+   * - north
+     - above partition N, x = 9.996 to 130.908 um for channel 0 and 148.608 um further for each channel
+     - ``ing_data[96N+95:96N]``, ``scan_in[5N+4:5N]``, ``scan_out[5N+4:5N]``
+     - 106 per channel, 424 in all
+   * - north
+     - center, x = 252.396 to 304.86 um, ``cclk`` at x = 278.604 um
+     - ``pkt_data`` (32), ``pkt_valid``, ``pkt_ready``, ``ing_sysref``, ``cclk``, ``cclk_rst_n``, ``scan_en``,
+       ``scan_in[21:20]``, ``scan_out[21:20]``, ``sts_valid``, ``sts_data`` (32)
+     - 75
+   * - M9 straps over the whole die
+     - a VDD and VSS pair every 7.2 um
+     - ``VDD``, ``VSS``
+     - see Power
+
+The block has 4,583 signal pins, 551 inputs and 4,032 outputs. The positions above are read from the
+abstract of the layout of this outline.
+
+Routing over the block
+----------------------
+
+The block routes its signals on M1 to M7, and its abstract is closed on M1 to M6 over the core. M7 carries the
+block's supply strap pairs (0.544 um wide, a pair every 10.8 um) and the block's signals, except in stripes
+kept free for the chip: a stripe 3.6 um wide in every 10.8 um, midway between two strap pairs, over the whole
+height of the die. That is a third of the M7 tracks. The abstract is to show M7 as drawn, with the stripes
+open, and the DEF carries them as routing blockages. M8 and M9 carry only the block's supply mesh, so
+the chip can route nothing over the block above M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - reserved M7 stripes in the DEF
+     - 56 stripes, 3.6 um every 10.8 um, the first from x = 3.76 to 7.36 um
+   * - share of the die width
+     - 33.4%
+   * - stripes open in the abstract
+     - [pending: 0 of 56 in the views of this layout, which obstruct every stripe; 56 once the views are
+       written again with the stripes open]
+
+Inside a partition every layer up to M6 is closed and M7 is free, so the block's own M7 signals and the
+chip's M7 stripes both pass over the partitions.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at the kit's 0.7 V. Its supply pins are the M9 straps, 1.6 um wide, a
+VDD and VSS pair every 7.2 um over the whole die. The chip's bumps, or its grid above M9, must feed these
+straps at least as densely as the bump array that the block is signed off with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bump pad
+     - 16 um square, centered on an M9 strap pair
+   * - bump pitch
+     - 36 um in x (every fifth strap pair) by 35 um in y
+   * - rows and columns
+     - [pending: rows, columns and bump count of the array regenerated for the 169.29 um die]
+   * - supply of each bump
+     - VDD and VSS alternate along each row and each column, so the nearest bumps of one supply lie about
+       50 um apart
+   * - feed points in sign-off
+     - five points on each strap of the bump's supply under its pad
+
+The sign-off configuration of the top lists these feed points, written by ``scripts/bump_sources.py`` from
+the routed DEF. A sparser feed raises the drop, because thin M9 and M8 straps spread the current from each
+bump. The static drop is shared between the levels: 0.5% of the supply inside a partition, from its M6 pins,
+and 1.5% in the top, from the bumps, so that the two stay within the chip's 2% per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop (estimates)
+     - Limit
+     - VDD
+     - VSS
+     - Worst place
+   * - partition, from its M6 pins
+     - 0.5%
+     - [pending]
+     - [pending]
+     - [pending]
+   * - top, from the bumps
+     - 1.5%
+     - [pending]
+     - [pending]
+     - [pending]
+
+The drop is taken at TT on the power of the testbench's workload. The power below is the sign-off
+command's, at TT and 1.0 GHz on the same workload, with each partition counted at the power of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Conditions
+     - One partition
+     - Top with four partitions
+   * - functional (estimates)
+     - TT, 1.0 GHz, the testbench's workload
+     - [pending] mW
+     - [pending] mW
+   * - scan shift
+     - 100 MHz on every clock, every flop shifting
+     - not measured
+     - not measured
+
+The SRAMs count about 35 mW for the four 256x64 and about 43 mW for the eight 64x64 (specification, Power
+grid and IR drop).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, functional and shift
+     - Reaches
+   * - ``cclk``
+     - north edge, center
+     - 1.0 ns, 10 ns
+     - the top's registers and SRAMs, and through ``u_chN/cclk`` each partition's write side
+   * - ``dclkN``
+     - south edge, next to partition N's DAC port bank
+     - 1.0 ns, 10 ns
+     - partition N's read side, through ``u_chN/dclk``
+
+Each dclk is mesochronous with cclk and with the other dclks, and the block times them as unrelated. The DAC
+core times its side against dclkN at its own pin, so the budgets of the ``dacN_*`` and ``obsN_*`` ports
+count from the dclkN pin edge, and the partition's dclk insertion is inside the block's timing view. The
+lanes on the north edge count from the mean arrival of the cclk registers (interface specification, Top
+ports).
+
+The insertion that the chip sees at each clock pin is given below, from the pin to the latest register that
+it clocks. The flat figures time the top with each partition's netlist and parasitics at its instance, with
+on-chip variation, and take each register's arrival midway between early and late for the skew; they count
+the 12,540 cclk registers of the top and the four partitions, and the 5,831 dclk registers of each partition,
+but no SRAM clock pin. The view figures are the clock tree paths of the top's own timing view at a 20 ps
+transition, which is what a tree builder at the chip reads. They carry no on-chip variation, so they lie about
+5% inside the flat range on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Latest, flat
+     - Skew, flat
+     - Clock tree path, top's view (estimate)
+   * - ``cclk``
+     - SS
+     - 400.0 ps
+     - 44.3 ps
+     - 300.2 to 382.2 ps
+   * - ``cclk``
+     - FF
+     - 238.1 ps
+     - 33.2 ps
+     - 165.6 to 226.8 ps
+   * - ``dclkN``
+     - SS
+     - 295.1 ps
+     - 36.7 ps
+     - 215.8 to 268.4 ps
+   * - ``dclkN``
+     - FF
+     - 167.7 ps
+     - 34.0 ps
+     - 115.5 to 156.8 ps
+
+These figures come from the routed layouts of both levels at commit fb60c78. [pending: the same figures from
+the release layouts] The specification's limits are 595 ps of insertion and 100 ps of skew for cclk over every
+sink, and 350 ps and 80 ps for each dclk inside its partition. cclk runs on an M6 trunk along the north band
+with one drop into each slice, and each partition's write side lands among the top's own registers at both
+corners.
+
+Resets and sysref
+-----------------
+
+Every reset pin (``cclk_rst_n`` and ``dclk0_rst_n`` to ``dclk3_rst_n``) is active low, asynchronous to
+every clock, and synchronized inside. Hold a reset for at least 8 cycles of the slowest clock that it
+reaches. A reset of either domain resets the whole partition of its channel, and ``cclk_rst_n`` resets
+all four channels and the top. What each reset leaves in the design is given in the specification, section
+Resets, and what the ports show during it in the interface specification, section Resets.
+
+Bring each channel up in this order.
+
+1. Hold every reset for at least 8 cycles and release it. Read STATUS until bits 1 and 2 (write side and read
+   side waiting) are both set.
+2. Send one sysref event to ``ing_sysref`` and to every ``dacN_sysref``. Channel N's ``dacN_sysref`` must be
+   captured by dclkN from 1 cycle before to 3 cycles after the cclk capture of ``ing_sysref``. STATUS bit 0
+   then shows the channel aligned, and the latency from ``ing_data`` to ``dacN_data`` is 9 cycles in every
+   channel. If it stays clear, write ARM and start again.
+3. Every later sysref must fall on a multiple of 8 cycles of the count. One that does not is reported and
+   changes nothing.
+4. Continue with the alignment search and the learning set-up of the specification, section Bring-up.
+
+Test
+----
+
+Scan uses 22 chains with ``scan_en`` common to all. No chain crosses a clock domain, so no lockup latch is
+needed, and every clock gate takes ``scan_en`` as its test enable, so every gated register shifts. In the
+shift mode the tester drives every clock pin at 100 MHz and holds ``scan_en`` at 1. There are no other test
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers
+   * - ``scan_in[5N]`` to ``scan_out[5N]``
+     - cclk
+     - partition N's write side
+   * - ``scan_in[5N+1]`` to ``scan_in[5N+4]``, out on the same bits of ``scan_out``
+     - dclkN
+     - partition N's read side, in four strips
+   * - ``scan_in[20]``, ``scan_in[21]``
+     - cclk
+     - the top's own registers
+
+``scan_out`` is 0 in the RTL, since the chains are stitched in layout. A project script shifts a pattern
+through every chain of the routed netlist.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS if needed and collects the views in ``build/handoff/LEVEL/``:
+``make handoff`` builds both levels to GDS if needed and collects their views in ``build/handoff/LEVEL/``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +306,7 @@ Hand-off views
    * - ``LEVEL.def``
      - routed database, with the M7 routing blockages of the reserved stripes
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
-     - timing models, one corner each
+     - timing views, one corner each
    * - ``LEVEL.v``
      - final netlist with scan
    * - ``LEVEL.spef``
@@ -32,72 +314,78 @@ Hand-off views
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of the two modes
 
-Each timing model is written in a session that loads only its own corner, because with several corners
-loaded the fast model takes the slow clock-to-output delays and hides hold misses. The models are written
-from the SDC without driving cells, since a driver on a clock port would add its delay to every arc. The
-SRAMs have a typical view only, so every arc that passes through one is an estimate at the slow and fast
-corners.
+Each timing view is written in a session that loads only its own corner, so that the fast view cannot take
+the slow corner's clock-to-output delays and hide hold misses, and from the SDC without driving cells. The
+views hold the SDC's on-chip variation in their setup and hold checks. Their clock-to-output arcs are nominal
+and take your derates as cell delays, and their clock tree paths are nominal. The SDC files
+read ``at_mean_arrival`` from the sign-off command's SDC library to place the cclk port budgets against the
+mean arrival of the cclk registers. If your timer lacks it, replace the call by the cclk insertion that the
+table above gives.
 
-The SDC files read ``at_mean_arrival`` from the sign-off command's SDC library to place the cclk port
-budgets against the mean arrival of the cclk registers. If your timer lacks it, replace the call by the
-cclk insertion delay that the block's report gives.
+``make handoff-views`` reads each level's abstract, timing views and SDC as an integrator would and prints
+what it read: the abstract's pin count, directions, layers and edges against the interface specification's
+port tables, its supply pins and obstructions, the reserved M7 stripes, each view's pins, clock pins and
+arcs and the clock tree paths, and each mode's clocks and case analysis. It also checks that the fast view's
+clock-to-output delays lie below the slow view's. It reads ``build/handoff/`` once ``make handoff`` has filled
+it, and each level's views and constraints before that. The table gives what it read from the views of both
+levels at commit fb60c78.
 
-Placement and layers
---------------------
+.. list-table::
+   :header-rows: 1
 
-The block may be placed R0 or MX only, so that its partitions keep facing the DAC cores on the south. The
-DAC ports of channel N (``dacN_*``, ``obsN_*``, ``dclkN`` and ``dclkN_rst_n``) lie on M5 on the south edge,
-directly under the partition pins they drive. The ingress word of channel N lies on the north edge above
-its partition, and the packet and status lanes and ``cclk`` are at the center of the north edge.
+   * - Read
+     - dac_channel
+     - dac_backend
+   * - abstract: size, signal pins, layer, edges
+     - 140.4 x 73.44 um, 1,303 pins on M5, 282 north and 1,021 south, as the port tables
+     - 603.504 x 169.29 um, 4,583 pins on M5, 499 north and 4,084 south, as the port tables
+   * - abstract: supplies and obstructions
+     - VDD and VSS on M6, M1 to M6 closed over the whole partition, M7 free
+     - VDD (81 straps) and VSS (82 straps) on M9, M1 to M6 closed over the core, M7 obstructed over 47.4% of
+       the core, every reserved stripe included
+   * - timing views: pins, clock pins, arcs
+     - 1,303 pins, clock pins ``cclk`` and ``dclk``, setup and hold at 257 inputs, clock-to-output at all
+       1,041 outputs. ``cmd_data[14]``, ``[15]``, ``[22]`` and ``[23]`` (reserved command bits) and
+       ``scan_en`` have no check
+     - 4,583 pins, clock pins ``cclk`` and ``dclk0`` to ``dclk3``, 550 setup and 550 hold arcs,
+       clock-to-output at all 4,032 outputs. ``pkt_data[26:24]`` (reserved packet bits) and ``scan_en`` have
+       no check
+   * - timing views: clock tree paths at a 20 ps transition, SS and FF, without on-chip variation
+       (estimates)
+     - ``cclk`` 125.0 to 143.3 ps and 71.8 to 85.5 ps, ``dclk`` 215.3 to 267.7 ps and 115.0 to 156.2 ps
+     - ``cclk`` 300.2 to 382.2 ps and 165.6 to 226.8 ps, ``dclkN`` 215.8 to 268.4 ps and 115.5 to 156.8 ps
+   * - fast view against the slow one
+     - clock-to-output at most 69% of the slow view's
+     - clock-to-output at most 65% of the slow view's
+   * - constraints
+     - cclk and dclk at 1,000 ps (functional, ``scan_en`` = 0) and 10,000 ps (shift, ``scan_en`` = 1)
+     - cclk and ``dclk0`` to ``dclk3`` at 1,000 ps (functional, ``scan_en`` = 0) and 10,000 ps (shift,
+       ``scan_en`` = 1)
 
-The block routes signals on M1 to M7. One third of the M7 tracks is kept free for the chip's routes over
-the block: a stripe 3.6 um wide every 10.8 um, midway between the M7 supply strap pairs, over the whole
-die. The abstract shows these stripes open and the DEF carries them as routing blockages. M8 and M9 carry
-only the block's supply mesh.
+The partition's timing view was also timed against its layout, by timing the top's boundary paths once
+through the view and once flat (run record Abstract against flat timing of the partition's boundary). The
+worst path of every boundary group agrees within 2.1 ps at SS and FF, except for the hold of the cclk inputs
+at SS, where the view is up to 6.4 ps pessimistic. At single pins the view is at most 3.6 ps optimistic and up
+to 18 ps pessimistic. Its clock tree paths carry no on-chip variation, so use the flat insertion above when you
+budget the chip's clock.
 
-Power
------
+The top's abstract of this layout closes every reserved M7 stripe, because the DEF's routing blockages were
+written into it as obstructions. [pending: the abstract written again with the stripes open; until then, take
+the stripes from the DEF]
 
-VDD and VSS are pins on the M9 straps, a pair every 7.2 um. The chip's bumps, or its grid above M9, must
-feed these straps at least as densely as the bump array that the block was signed off with:
+Open items
+----------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
-   * - bump pad
-     - 16 um square, centered on an M9 strap pair
-   * - bump grid
-     - 36 um in x by 35 um in y, five rows at y = 17.5, 52.5, 87.5, 122.5 and 157.5 um
-   * - supply of each bump
-     - VDD and VSS alternate along each row and each column, so the nearest bumps of one supply lie
-       about 50 um apart
-   * - feed points in sign-off
-     - five points on each strap of the bump's supply under its pad
-
-The block's sign-off configuration lists these feed points, written by ``scripts/bump_sources.py`` from the
-routed DEF. A sparser feed raises the drop, because M9 and M8 spread the current from each bump. The
-static drop is shared as 0.5% of the supply inside a partition, from its M6 pins, and 1.5% in the top,
-from the bumps, so the two add up to the chip's budget of 2%. With this array the top's drop is 1.36% on
-VDD and 1.41% on VSS, both at a partition's pins, and a partition's own drop is 0.45%.
-
-Clocks and resets
------------------
-
-``cclk`` and ``dclk0`` to ``dclk3`` run at 1.0 GHz in the functional mode and at 100 MHz in the shift mode.
-Every dclk is unrelated to cclk and to each other. The DAC core times its side against dclkN at its own
-pin, so the budgets of the ``dacN_*`` and ``obsN_*`` ports count from the dclkN pin edge, and the
-partition's dclk insertion delay is inside the block's timing model. The lanes on the north edge count
-from the mean arrival of the cclk registers.
-
-Each reset pin is asynchronous to every clock and is synchronized inside. What a reset of one domain does
-is given in the specification, section Resets.
-
-Test
-----
-
-Scan uses 22 chains: ``scan_in[5N]`` to ``scan_in[5N+4]`` for partition N (one cclk chain and four dclkN
-chains) and ``scan_in[20]``, ``scan_in[21]`` for the top's own cclk chains, with ``scan_en`` common to all.
-Each chain ends on the matching ``scan_out`` bit. In the shift mode the tester drives every clock at
-100 MHz.
+     - Figure
+   * - the top's levels check, which waits for the partition's whole run to pass
+     - the partition has no whole run that says PASS
+   * - the reserved M7 stripes in the top's abstract
+     - 56 of 56 obstructed in the views of this layout, none allowed
+   * - one M7 supply strap at x = 450.256 um, in the channel between partitions 2 and 3
+     - reaches 0.18 um into the stripe from x = 446.56 to 450.16 um
+   * - figures of this outline
+     - every figure marked pending above
