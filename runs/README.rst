@@ -184,6 +184,50 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - 0
      - 38,929
      - n/a
+   * - cclk trunk, whole sign-off run on the earlier testbench (sign-off command)
+     - 4ebd6f1
+     - dac_backend
+     - GDS
+     - +14.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 39,117
+     - 4,818
+   * - Hold margin of 12 ps, whole sign-off run, SIGNOFF PASS (sign-off command)
+     - fb60c78
+     - dac_channel
+     - GDS
+     - +54.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 36,996
+     - 5,583
+   * - Reserved M7 stripes open in the abstract, whole sign-off run, SIGNOFF PASS (sign-off command)
+     - 3e47c37
+     - dac_backend
+     - GDS
+     - +15.2
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 39,536
+     - 4,859
+   * - Ingress registers on taps of their own
+     - 9b494ae
+     - dac_backend
+     - GDS
+     - +8.4
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 Records:
 
@@ -193,3 +237,6 @@ Records:
 - `Whole sign-off runs of both levels <whole-signoff.rst>`_
 - `Outline at RTL freeze <outline-at-freeze.rst>`_
 - `Mutants at both levels <mutants.rst>`_
+- `Hold repair of the partition and its margin <hold-repair.rst>`_
+- `Flat timing of the hierarchy <flat-timing.rst>`_
+- `Abstract against flat timing of the partition's boundary <abstract-vs-flat.rst>`_
