@@ -226,7 +226,8 @@ def main():
                     raise Unreadable(f"{reported} is missing")
                 found = report_paths(reported)
                 best = min(path["slack"] for path in found)
-                if abs(best - worst[side]) > 0.05:
+                # The reports give slack to 0.1 ps, so half of that and the float's rounding may differ.
+                if abs(best - worst[side]) > 0.06:
                     raise Unreadable(f"{reported}: worst path {best:.2f} ps, but the session's worst {kind} slack is {worst[side]:.2f} ps")
                 for path in found:
                     paths[side][(label, path["end"], path["start"])] = path
