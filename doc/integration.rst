@@ -9,8 +9,7 @@ gives what you need to place the block, feed it, route over it, clock it, bring 
 ports, word formats and registers are in the interface specification, and the reasons for the floorplan and
 the clocking are in the specification.
 
-Figures in square brackets marked *pending* are not yet measured on this outline and are filled in from the
-release run. Every power, IR drop and timing figure that includes the SRAMs rests on their typical-only
+The figures come from the layouts of release 1.0 (commit 5bb68c2). Every power, IR drop and timing figure that includes the SRAMs rests on their typical-only
 views, and every figure taken through a timing view rather than the layout is an abstract's. Both kinds are
 marked as estimates.
 
@@ -97,8 +96,7 @@ the chip can route nothing over the block above M7.
    * - share of the die width
      - 33.4%
    * - stripes open in the abstract
-     - [pending: 0 of 56 in the views of this layout, which obstruct every stripe; 56 once the views are
-       written again with the stripes open]
+     - 56 of 56
 
 Inside a partition every layer up to M6 is closed and M7 is free, so the block's own M7 signals and the
 chip's M7 stripes both pass over the partitions.
@@ -120,7 +118,7 @@ straps at least as densely as the bump array that the block is signed off with.
    * - bump pitch
      - 36 um in x (every fifth strap pair) by 35 um in y
    * - rows and columns
-     - [pending: rows, columns and bump count of the array regenerated for the 169.29 um die]
+     - 5 rows at y = 14.65, 49.65, 84.65, 119.65 and 154.65 um, 17 columns, 85 bumps
    * - supply of each bump
      - VDD and VSS alternate along each row and each column, so the nearest bumps of one supply lie about
        50 um apart
@@ -142,14 +140,14 @@ and 1.5% in the top, from the bumps, so that the two stay within the chip's 2% p
      - Worst place
    * - partition, from its M6 pins
      - 0.5%
-     - [pending]
-     - [pending]
-     - [pending]
+     - 0.32%
+     - 0.36%
+     - a cclk leaf buffer under the FIFO, (82.4, 58.3) um
    * - top, from the bumps
      - 1.5%
-     - [pending]
-     - [pending]
-     - [pending]
+     - 1.04%
+     - 1.22%
+     - reference SRAMs of slices 2 and 3, (318.7, 102.5) and (472.9, 114.5) um
 
 The drop is taken at TT on the power of the testbench's workload. The power below is the sign-off
 command's, at TT and 1.0 GHz on the same workload, with each partition counted at the power of its own run.
@@ -163,8 +161,8 @@ command's, at TT and 1.0 GHz on the same workload, with each partition counted a
      - Top with four partitions
    * - functional (estimates)
      - TT, 1.0 GHz, the testbench's workload
-     - [pending] mW
-     - [pending] mW
+     - 16.8 mW
+     - 158.9 mW
    * - scan shift
      - 100 MHz on every clock, every flop shifting
      - not measured
@@ -216,27 +214,27 @@ transition, which is what a tree builder at the chip reads. They carry no on-chi
      - Clock tree path, top's view (estimate)
    * - ``cclk``
      - SS
-     - 400.0 ps
-     - 44.3 ps
-     - 300.2 to 382.2 ps
+     - 446.5 ps
+     - 41.7 ps
+     - 319.1 to 395.6 ps
    * - ``cclk``
      - FF
-     - 238.1 ps
-     - 33.2 ps
-     - 165.6 to 226.8 ps
+     - 285.6 ps
+     - 41.1 ps
+     - 176.6 to 230.7 ps
    * - ``dclkN``
      - SS
-     - 295.1 ps
-     - 36.7 ps
+     - 291.4 ps
+     - 37.0 ps
      - 215.8 to 268.4 ps
    * - ``dclkN``
      - FF
-     - 167.7 ps
-     - 34.0 ps
+     - 166.7 ps
+     - 34.9 ps
      - 115.5 to 156.8 ps
 
-These figures come from the routed layouts of both levels at commit fb60c78. [pending: the same figures from
-the release layouts] The specification's limits are 595 ps of insertion and 100 ps of skew for cclk over every
+These figures come from the release layouts of commit 5bb68c2 (the flat timing result and the region table,
+whose dclk rows time the partition from its pin). The specification's limits are 595 ps of insertion and 100 ps of skew for cclk over every
 sink, and 350 ps and 80 ps for each dclk inside its partition. cclk runs on an M6 trunk along the north band
 with one drop into each slice, and each partition's write side lands among the top's own registers at both
 corners.
@@ -310,7 +308,8 @@ Hand-off views
    * - ``LEVEL.v``
      - final netlist with scan
    * - ``LEVEL.spef``
-     - parasitics extracted from the routed layout
+     - parasitics extracted from the routed layout, for every corner, since the kit gives one set of RC
+       rules for the slow, typical and fast corners
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of the two modes
 
@@ -328,7 +327,7 @@ port tables, its supply pins and obstructions, the reserved M7 stripes, each vie
 arcs and the clock tree paths, and each mode's clocks and case analysis. It also checks that the fast view's
 clock-to-output delays lie below the slow view's. It reads ``build/handoff/`` once ``make handoff`` has filled
 it, and each level's views and constraints before that. The table gives what it read from the views of both
-levels at commit fb60c78.
+levels of release 1.0 (commit 5bb68c2).
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +352,7 @@ levels at commit fb60c78.
    * - timing views: clock tree paths at a 20 ps transition, SS and FF, without on-chip variation
        (estimates)
      - ``cclk`` 125.0 to 143.3 ps and 71.8 to 85.5 ps, ``dclk`` 215.3 to 267.7 ps and 115.0 to 156.2 ps
-     - ``cclk`` 300.2 to 382.2 ps and 165.6 to 226.8 ps, ``dclkN`` 215.8 to 268.4 ps and 115.5 to 156.8 ps
+     - ``cclk`` 319.1 to 395.6 ps and 176.6 to 230.7 ps, ``dclkN`` 215.8 to 268.4 ps and 115.5 to 156.8 ps
    * - fast view against the slow one
      - clock-to-output at most 69% of the slow view's
      - clock-to-output at most 65% of the slow view's
@@ -369,23 +368,12 @@ at SS, where the view is up to 6.4 ps pessimistic. At single pins the view is at
 to 18 ps pessimistic. Its clock tree paths carry no on-chip variation, so use the flat insertion above when you
 budget the chip's clock.
 
-The top's abstract of this layout closes every reserved M7 stripe, because the DEF's routing blockages were
-written into it as obstructions. [pending: the abstract written again with the stripes open; until then, take
-the stripes from the DEF]
+The top's abstract leaves all 56 reserved M7 stripes open. The stripe between x = 446.35 and 449.95 um lies
+0.21 um west of its place in the pattern, clear of a supply strap that the power grid adds in the channel
+between partitions 2 and 3.
 
 Open items
 ----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - the top's levels check, which waits for the partition's whole run to pass
-     - the partition has no whole run that says PASS
-   * - the reserved M7 stripes in the top's abstract
-     - 56 of 56 obstructed in the views of this layout, none allowed
-   * - one M7 supply strap at x = 450.256 um, in the channel between partitions 2 and 3
-     - reaches 0.18 um into the stripe from x = 446.56 to 450.16 um
-   * - figures of this outline
-     - every figure marked pending above
+No item is open: both levels pass the sign-off command's release run, and the project's checks pass. The
+figures that rest on the SRAMs' typical-only views are estimates, and shift-mode power was not measured.

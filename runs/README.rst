@@ -228,6 +228,28 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - 0
      - n/a
      - n/a
+   * - Release 1.0, make signoff and --release, SIGNOFF PASS (sign-off command)
+     - 5bb68c2
+     - dac_channel
+     - GDS
+     - +54.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 36,996
+     - 5,583
+   * - Release 1.0, make signoff and --release (sign-off command)
+     - 5bb68c2
+     - dac_backend
+     - GDS
+     - +15.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 39,965
+     - 4,908
 
 Records:
 
@@ -240,3 +262,4 @@ Records:
 - `Hold repair of the partition and its margin <hold-repair.rst>`_
 - `Flat timing of the hierarchy <flat-timing.rst>`_
 - `Abstract against flat timing of the partition's boundary <abstract-vs-flat.rst>`_
+- `Release 1.0 <release-1.0.rst>`_

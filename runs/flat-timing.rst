@@ -5,8 +5,9 @@ Neither level's sign-off sees a path that crosses the partition's edge whole. ``
 the top with all four partitions flat, at SS and FF, with the netlists and extracted parasitics of both levels'
 whole sign-off runs (each partition's parasitics read at its instance path), the top's functional constraints
 and the partition's own exceptions inside every instance. It writes ``runs/flat-timing.txt`` and, through the
-same measurement, the cclk rows of ``runs/region-table.txt``. Both come from the layouts of the outline at RTL
-freeze with the cclk trunk at the top and the partition's 12 ps hold margin.
+same measurement, the cclk rows of ``runs/region-table.txt``. The table and the notes below come from the layouts of
+commit 3e47c37 (the outline at RTL freeze, the cclk trunk at the top, the partition's 12 ps hold margin). The
+section Release layouts gives the same figures for commit 5bb68c2.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +59,42 @@ paths, +16.9 ps at FF with its registers 36 ps after the reference.
 
 Not checked: the shift mode and the typical corner. The SRAMs have typical views only, so paths into and out of
 them, and the cclk rows that hold their clock pins, are estimates.
+
+Release layouts
+---------------
+
+In the release layouts (commit 5bb68c2) each slice's ingress registers hang on a tap of their own, which the
+balance step brings to the clock's mean. ``make signoff`` on that commit wrote ``runs/flat-timing.txt`` and
+``runs/region-table.txt``, and both pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - top into the partitions
+     - +83.8
+     - +124.3
+     - +54.1
+   * - partitions to the top
+     - +297.1
+     - +162.8
+     - +56.8
+   * - ``obsN_data`` and ``dacN_sysref`` in, worst channel
+     - +122.0
+     - +130.2
+     - +57.7
+   * - ``dacN_data``, ``dacN_trim`` and ``obsN_phase`` out, worst channel
+     - +18.7
+     - +363.2
+     - +178.0
+   * - cclk insertion and skew over 12,540 registers (limits 595 and 100)
+     - 446.5, 41.7
+     -
+     - 285.6, 41.1
+
+The cclk port registers now lie within 23.2 ps of the mean at SS and 17.3 ps at FF, against 25 ps. The worst
+setup into the partitions is a reset register's path into a response FIFO pointer (+83.8 ps at SS).
+

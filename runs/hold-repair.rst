@@ -3,10 +3,11 @@ Hold repair of the partition and its margin
 
 The partition's flow repairs hold at the slow and fast corners together, once after the clock tree on
 placement estimates and once after global routing on the router's estimates. With ``HOLD_SLACK_MARGIN = 20``
-(ps) the layout of the outline at RTL freeze took 3,268 hold buffers, 2,650 after the clock tree and 618 after
+(ps) the layout of the outline at RTL freeze (commit 958308c) took 3,268 hold buffers, 2,650 after the clock tree and 618 after
 global routing (3,261 stay in the routed database). Its last repair ended at a worst hold slack of +20.0 ps in
 its own view, and its whole sign-off run passed slack with +13.5 ps of hold at FF. The margin is now 12 ps,
-from the study below, and the next layout took 1,680 hold buffers and passes with +9.3 ps.
+from the study below, and the next layout (commit fb60c78, unchanged in release 1.0) took 1,680 hold
+buffers and passes with +9.3 ps.
 
 On the layout at 20 ps, each buffer was traced to the worst hold path through it by ``scripts/hold_buffers.tcl``,
 one corner a session, on the routed database with four sets of parasitics: the flow's final extraction, the sign-off command's

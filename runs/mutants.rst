@@ -172,3 +172,6 @@ leaves the port with another latency. This breaks the rule of the interface spec
 events, that a sysref is sent only after both sides report waiting, so ``sysref`` judges the port only from 24
 cycles after the ARM. The STEPS comparison holds only where no step meets a code at 0 or 63, no update runs during
 a dclk reset and the dither is off, which is true of every run that makes it.
+
+The testbench of these runs is the one committed as fc69700. The whole sign-off runs of release 1.0 (commit
+5bb68c2) gave the same figures: 30 of 30 and 19 of 20 at the partition, 28 of 30 and 19 of 20 at the top.
