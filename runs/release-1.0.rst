@@ -27,7 +27,7 @@ Verdicts
    * - ``--release``, dac_channel
      - SIGNOFF PASS dac_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    * - ``--release``, dac_backend
-     - RELEASE_TOP
+     - SIGNOFF PASS dac_backend: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Figures
 -------
