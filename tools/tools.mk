@@ -8,6 +8,7 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 THREADS ?= 8
+comma := ,
 EQUIV_WALL_S ?= 3600
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -548,3 +549,73 @@ region-table-case: check-inputs-dac_channel
 	  echo "region-table-case: the late trim codes passed" >&2; exit 1; fi
 	grep "FAIL trim codes at slow: insertion" $(CHECKS)/regions_case/region_table.log
 	@echo "region-table-case: the late trim codes were refused"
+
+# --------------------------------------------------------------------------------------------------
+# hold buffers of a routed level by class: make hold-buffers HOLD_LEVEL=dac_channel
+#
+# One session at the fast corner, where hold binds, on the routed database with the flow's extracted
+# parasitics and the layout reading of the constraints, which is what the flow's repair saw. Any
+# routed database can be read with HOLD_DB and HOLD_SPEF. The classes go to HOLD_OUT/classes.txt.
+
+HOLD_LEVEL ?= dac_channel
+HOLD_OUT ?= $(CHECKS)/hold/$(HOLD_LEVEL)
+HOLD_DB ?= $($(HOLD_LEVEL)_RESULTS)/6_final.odb
+HOLD_SPEF ?= $($(HOLD_LEVEL)_RESULTS)/6_final.spef
+dac_channel_HOLD_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4
+dac_backend_HOLD_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6
+
+.PHONY: hold-buffers
+hold-buffers:
+	@test -f $(HOLD_DB) || { echo "hold-buffers: no routed database $(HOLD_DB)" >&2; exit 1; }
+	rm -rf $(HOLD_OUT)
+	mkdir -p $(HOLD_OUT)
+	SDC_USE=layout HOLD_LEVEL=$(HOLD_LEVEL) HOLD_OUT=$(HOLD_OUT)/fast HOLD_LABEL="$(HOLD_LEVEL), layout reading, flow parasitics, FF" \
+	HOLD_LIBS="$(FF_LIBS) $(call $(HOLD_LEVEL)_CORNER_MACROS,fast)" HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) \
+	HOLD_SDC=constraints/$(HOLD_LEVEL).func.sdc PLATFORM_DIR=$(ASAP7) HOLD_PARASITICS_TCL=flow/common/parasitics.tcl \
+	HOLD_FASTROUTE_TCL=flow/$(HOLD_LEVEL)/fastroute.tcl $($(HOLD_LEVEL)_HOLD_LAYERS) \
+	timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/hold_buffers.tcl \
+	  > $(HOLD_OUT)/fast.log 2>&1 || { tail -5 $(HOLD_OUT)/fast.log; exit 1; }
+	$(PYTHON) scripts/hold_classes.py --buffers $(HOLD_OUT)/fast.buffers.tsv --summary $(HOLD_OUT)/fast.summary.txt \
+	  | tee $(HOLD_OUT)/classes.txt
+
+# hold margin study of a routed level: make hold-margin HOLD_LEVEL=dac_channel
+#
+# Sessions at SS and FF on the routed database: the flow's extraction in the layout and sign-off
+# readings, the sign-off run's extraction (HOLD_RUN), and the repair's own placement and global route
+# estimates (a global route is run again on the routed database with the level's settings).
+# scripts/hold_margin.py then compares them endpoint by endpoint with the sign-off run and predicts
+# the worst sign-off hold slack at each margin; the result goes to HOLD_OUT/margin.txt.
+
+HOLD_RUN ?= $(BUILD)/signoff/$(HOLD_LEVEL)
+
+# hold_session: name, corner (fast or slow), parasitics, reading, label
+define hold_session
+	( SDC_USE=$(4) HOLD_LEVEL=$(HOLD_LEVEL) HOLD_OUT=$(HOLD_OUT)/$(1) HOLD_LABEL="$(5)" \
+	HOLD_LIBS="$($(2)_CORNER_LIBS) $(call $(HOLD_LEVEL)_CORNER_MACROS,$(2))" HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(3) \
+	HOLD_SDC=constraints/$(HOLD_LEVEL).func.sdc PLATFORM_DIR=$(ASAP7) HOLD_PARASITICS_TCL=flow/common/parasitics.tcl \
+	HOLD_FASTROUTE_TCL=flow/$(HOLD_LEVEL)/fastroute.tcl $($(HOLD_LEVEL)_HOLD_LAYERS) \
+	timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/hold_buffers.tcl \
+	  > $(HOLD_OUT)/$(1).log 2>&1 && echo 0 > $(HOLD_OUT)/$(1).status || echo 1 > $(HOLD_OUT)/$(1).status ) &
+endef
+
+.PHONY: hold-margin
+hold-margin:
+	@test -f $(HOLD_DB) || { echo "hold-margin: no routed database $(HOLD_DB)" >&2; exit 1; }
+	@test -f $(HOLD_RUN)/parasitics/FF.spef || { echo "hold-margin: no sign-off run in $(HOLD_RUN)" >&2; exit 1; }
+	rm -rf $(HOLD_OUT)
+	mkdir -p $(HOLD_OUT)
+	$(call hold_session,layout_ff,fast,$(HOLD_SPEF),layout,flow parasitics$(comma) layout reading$(comma) FF) \
+	$(call hold_session,flow_ff,fast,$(HOLD_SPEF),signoff,flow parasitics$(comma) FF) \
+	$(call hold_session,flow_ss,slow,$(HOLD_SPEF),signoff,flow parasitics$(comma) SS) \
+	$(call hold_session,signoff_ff,fast,$(HOLD_RUN)/parasitics/FF.spef,signoff,sign-off parasitics$(comma) FF) \
+	$(call hold_session,signoff_ss,slow,$(HOLD_RUN)/parasitics/SS.spef,signoff,sign-off parasitics$(comma) SS) \
+	$(call hold_session,placement_ff,fast,placement,layout,placement estimate$(comma) FF) \
+	$(call hold_session,placement_ss,slow,placement,layout,placement estimate$(comma) SS) \
+	$(call hold_session,global_routing_ff,fast,global_routing,layout,global route estimate$(comma) FF) \
+	$(call hold_session,global_routing_ss,slow,global_routing,layout,global route estimate$(comma) SS) \
+	wait
+	@for status in $(HOLD_OUT)/*.status; do \
+	  test "$$(cat $$status)" = 0 || { echo "hold-margin: session $$(basename $$status .status) failed" >&2; \
+	    tail -5 $${status%.status}.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_margin.py --sessions $(HOLD_OUT) --signoff $(HOLD_RUN) | tee $(HOLD_OUT)/margin.txt
