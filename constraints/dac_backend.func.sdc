@@ -30,9 +30,15 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # mode
-# Functional mode holds scan_en at 0. The layout flow leaves it free, so that hold repair covers the scan paths.
+# Functional mode holds scan_en at 0. The layout flow leaves it free, so that hold repair covers the scan
+# paths. Its own paths from scan_en get no timing in the layout reading: sign-off holds scan_en constant
+# in both modes (0 here, 1 in shift mode), so no mode times a path from it, and repair would otherwise
+# pad the scan enable tree for hold checks that no mode makes. The tree's slew and fanout are still
+# repaired, which no exception touches.
 if {$sdc_use ne "layout"} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en]
 }
 
 # port loads and drivers
