@@ -91,13 +91,24 @@ worst-paths-case:
 	grep "worst_paths: FAIL" $(CHECKS)/worst_paths/case.log
 	@echo "worst-paths-case: the cut report was refused"
 
+# A hold buffer table with a path of no known kind must be refused by the class count.
+.PHONY: hold-classes-case
+hold-classes-case:
+	@echo "hold-classes-case: a buffer on a path of no known kind must fail"
+	mkdir -p $(CHECKS)/hold
+	if $(PYTHON) scripts/hold_classes.py --buffers tests/cases/hold_classes_unknown/fast.buffers.tsv \
+	  --summary tests/cases/hold_classes_unknown/fast.summary.txt > $(CHECKS)/hold/case.log 2>&1; then \
+	  echo "hold-classes-case: the unknown kind passed" >&2; exit 1; fi
+	grep "hold_classes: FAIL no class for hold2" $(CHECKS)/hold/case.log
+	@echo "hold-classes-case: the unknown kind was refused"
+
 # every project check, and every check once on its bad input
 # Run them one at a time: the timing sessions use two threads each, side by side.
 .PHONY: checks checks-cases
 checks: scan-flush-dac_channel scan-flush-dac_backend reset-known flat-timing-result region-table-result level-counts \
   abstract-vs-flat handoff-views
 checks-cases: scan-flush-case reset-known-case flat-timing-case region-table-case level-counts-case worst-paths-case \
-  abstract-vs-flat-case handoff-views-case
+  abstract-vs-flat-case handoff-views-case hold-classes-case
 
 # The partition's timing view against its layout: the top's boundary paths timed once through
 # dac_channel_LEVEL.lib and once flat, a corner a session, one session at a time
