@@ -79,10 +79,12 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # routing
-# Antennas are repaired once after global routing with a margin, by the level's own step, in place of
-# the flow's repair without one.
+# Timing is repaired after global routing by the level's own step, setup first and then hold with the
+# kit's hold buffers free for it alone, in place of the flow's repair of both at once. Antennas are
+# repaired once after that with a margin, in place of the flow's repair without one.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route_repair.tcl
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
 # GDS

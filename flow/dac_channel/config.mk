@@ -60,12 +60,18 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 # (run record Hold repair of the partition and its margin): at 12 ps sign-off keeps about +3.5 ps at FF,
 # and half of the hold buffers of a 20 ps margin, nearly all on scan inputs, are saved.
 export HOLD_SLACK_MARGIN = 12
+# Hold is repaired after the clock tree too: the placement estimate of this level's clock wires is close
+# to their global routes (a repair there met 53 endpoints short of the margin, against 810 after the
+# tree), and buffers placed before global routing leave the routes room for them.
+export HOLD_REPAIR_AFTER_CTS = 1
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # routing
-# Antennas are repaired once after global routing with a margin, by the level's own step, in place of
-# the flow's repair without one.
+# Timing is repaired after global routing by the level's own step, setup first and then hold with the
+# kit's hold buffers free for it alone, in place of the flow's repair of both at once. Antennas are
+# repaired once after that with a margin, in place of the flow's repair without one.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route_repair.tcl
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
