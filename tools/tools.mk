@@ -161,8 +161,11 @@ $(eval $(call place_rules,dac_backend))
 # parasitics, a report a corner and LEVEL.png
 #
 # The flow goes on from the placed database in the same results folder. It stops after global routing
-# until the overflow is nil and setup is within GLOBAL_WNS_LIMIT_PS of met; detailed routing, fill, the
-# final report and the GDS merge follow. The DEF takes its name only once every check has passed.
+# unless setup is within GLOBAL_WNS_LIMIT_PS of met and no gcell edge is short of tracks: edges over the
+# capacity that the global router keeps for the detailed router, but with free tracks (the router's
+# GRT-9038 count of edges short of tracks is 0), go on to detailed routing, which must then end with
+# no violation. Detailed routing, fill, the final report and the GDS merge follow. The DEF takes its
+# name only once every check has passed.
 
 GLOBAL_WNS_LIMIT_PS ?= 50
 PORT_REGISTER_WINDOW_PS ?= 25
@@ -194,8 +197,9 @@ $(BUILD)/$(1)/final/$(1).def: $$(call stamp,route-$(1))
 	@echo "route-$(1): global route overflow and timing before detailed routing"
 	@overflow=$$$$(grep -A12 "Final congestion report" $$($(1)_WORK)/logs/asap7/$(1)/base/5_1_grt.log \
 	  | awk '/^Total/ {print $$$$NF}' | tail -1); \
-	echo "route-$(1): global route overflow $$$${overflow:-unknown}"; \
-	test "$$$$overflow" = 0 || { echo "route-$(1): global route overflows, not routing in detail" >&2; exit 1; }
+	short=$$$$(grep "GRT-9038" $$($(1)_WORK)/logs/asap7/$(1)/base/5_1_grt.log | tail -1 | sed -n 's/.*, \([0-9]*\) edges short of tracks.*/\1/p'); \
+	echo "route-$(1): global route overflow $$$${overflow:-unknown} over the adjusted capacity, $$$${short:-no} edges short of tracks"; \
+	test "$$$$overflow" = 0 || test "$$$$short" = 0 || { echo "route-$(1): global route overflows, not routing in detail" >&2; exit 1; }
 	@set -o pipefail; GLOBAL_DB=$$($(1)_RESULTS)/5_1_grt.odb LEVEL_SDC=constraints/$(1).func.sdc \
 	CORNER_LIBS="$(SS_LIBS) $$(call $(1)_CORNER_MACROS,slow)" GLOBAL_WNS_LIMIT_PS=$(GLOBAL_WNS_LIMIT_PS) \
 	PLATFORM_DIR=$(ASAP7) $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/check_global_route.tcl \
@@ -561,6 +565,8 @@ HOLD_LEVEL ?= dac_channel
 HOLD_OUT ?= $(CHECKS)/hold/$(HOLD_LEVEL)
 HOLD_DB ?= $($(HOLD_LEVEL)_RESULTS)/6_final.odb
 HOLD_SPEF ?= $($(HOLD_LEVEL)_RESULTS)/6_final.spef
+dac_channel_GRT_TCL := flow/dac_channel/fastroute.tcl
+dac_backend_GRT_TCL := flow/dac_backend/fastroute.tcl
 dac_channel_HOLD_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4
 dac_backend_HOLD_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6
 
@@ -572,7 +578,7 @@ hold-buffers:
 	SDC_USE=layout HOLD_LEVEL=$(HOLD_LEVEL) HOLD_OUT=$(HOLD_OUT)/fast HOLD_LABEL="$(HOLD_LEVEL), layout reading, flow parasitics, FF" \
 	HOLD_LIBS="$(FF_LIBS) $(call $(HOLD_LEVEL)_CORNER_MACROS,fast)" HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) \
 	HOLD_SDC=constraints/$(HOLD_LEVEL).func.sdc PLATFORM_DIR=$(ASAP7) HOLD_PARASITICS_TCL=flow/common/parasitics.tcl \
-	HOLD_FASTROUTE_TCL=flow/$(HOLD_LEVEL)/fastroute.tcl $($(HOLD_LEVEL)_HOLD_LAYERS) \
+	HOLD_FASTROUTE_TCL=$($(HOLD_LEVEL)_GRT_TCL) $($(HOLD_LEVEL)_HOLD_LAYERS) \
 	timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/hold_buffers.tcl \
 	  > $(HOLD_OUT)/fast.log 2>&1 || { tail -5 $(HOLD_OUT)/fast.log; exit 1; }
 	$(PYTHON) scripts/hold_classes.py --buffers $(HOLD_OUT)/fast.buffers.tsv --summary $(HOLD_OUT)/fast.summary.txt \
@@ -593,7 +599,7 @@ define hold_session
 	( SDC_USE=$(4) HOLD_LEVEL=$(HOLD_LEVEL) HOLD_OUT=$(HOLD_OUT)/$(1) HOLD_LABEL="$(5)" \
 	HOLD_LIBS="$($(2)_CORNER_LIBS) $(call $(HOLD_LEVEL)_CORNER_MACROS,$(2))" HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(3) \
 	HOLD_SDC=constraints/$(HOLD_LEVEL).func.sdc PLATFORM_DIR=$(ASAP7) HOLD_PARASITICS_TCL=flow/common/parasitics.tcl \
-	HOLD_FASTROUTE_TCL=flow/$(HOLD_LEVEL)/fastroute.tcl $($(HOLD_LEVEL)_HOLD_LAYERS) \
+	HOLD_FASTROUTE_TCL=$($(HOLD_LEVEL)_GRT_TCL) $($(HOLD_LEVEL)_HOLD_LAYERS) \
 	timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/hold_buffers.tcl \
 	  > $(HOLD_OUT)/$(1).log 2>&1 && echo 0 > $(HOLD_OUT)/$(1).status || echo 1 > $(HOLD_OUT)/$(1).status ) &
 endef
