@@ -136,8 +136,17 @@ proc scan_order_nearest {point items} {
   return $best
 }
 
+# where the sink toward the scan output stands: a port buffer's centre, or the port itself
+proc scan_order_sink_point {sink} {
+  if {[string match *dbITerm* $sink]} {
+    return [scan_order_centre [$sink getInst]]
+  }
+  set box [$sink getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # the new order of a chain's flops
-proc scan_order_chain {flops start} {
+proc scan_order_chain {flops start end} {
   global ::scan_order_bin_ps
   set leaves [dict create]
   set arrival [dict create]
@@ -178,24 +187,41 @@ proc scan_order_chain {flops start} {
   }
   lappend bins $current
 
+  # The last bin is walked from the scan output back, so that the chain ends next to its port, as the
+  # chain stitched by location did: the port's timing through a hardened partition is tight.
   set order {}
   set point $start
-  foreach bin $bins {
-    set pending [lmap item $bin {list [lindex $item 1] $item}]
-    while {[llength $pending] > 0} {
-      set index [scan_order_nearest $point $pending]
-      set item [lindex $pending $index 1]
-      set pending [lreplace $pending $index $index]
-      set members [lmap inst [lindex $item 2] {list [scan_order_centre $inst] $inst}]
-      while {[llength $members] > 0} {
-        set pick [scan_order_nearest $point $members]
-        lassign [lindex $members $pick] point inst
-        set members [lreplace $members $pick $pick]
-        lappend order $inst
-      }
+  set last [expr {[llength $bins] - 1}]
+  for {set index 0} {$index <= $last} {incr index} {
+    if {$index == $last} {
+      set tail_order [scan_order_walk [lindex $bins $index] $end]
+      lappend order {*}[lreverse $tail_order]
+    } else {
+      set walked [scan_order_walk [lindex $bins $index] $point]
+      lappend order {*}$walked
+      set point [scan_order_centre [lindex $walked end]]
     }
   }
   return [list $order [dict size $leaves] [llength $bins] $arrival]
+}
+
+# the flops of a bin of leaves, nearest leaf first and nearest flop first within a leaf, from a point
+proc scan_order_walk {bin point} {
+  set order {}
+  set pending [lmap item $bin {list [lindex $item 1] $item}]
+  while {[llength $pending] > 0} {
+    set index [scan_order_nearest $point $pending]
+    set item [lindex $pending $index 1]
+    set pending [lreplace $pending $index $index]
+    set members [lmap inst [lindex $item 2] {list [scan_order_centre $inst] $inst}]
+    while {[llength $members] > 0} {
+      set pick [scan_order_nearest $point $members]
+      lassign [lindex $members $pick] point inst
+      set members [lreplace $members $pick $pick]
+      lappend order $inst
+    }
+  }
+  return $order
 }
 
 # length of a chain in microns, by Manhattan distance from flop to flop
@@ -296,7 +322,7 @@ proc order_scan_chains {} {
     }
     set first [lindex $flops 0]
     set head [[$first findITerm SI] getNet]
-    lassign [scan_order_chain $flops [scan_order_centre $first]] order leaves bins arrival
+    lassign [scan_order_chain $flops [scan_order_centre $first] [scan_order_sink_point $tail]] order leaves bins arrival
     set order [chain_end_fixed $order]
     if {[lsort [lmap inst $order {$inst getName}]] ne [lsort [lmap inst $flops {$inst getName}]]} {
       error "scan order: the chain from $port lost or gained flops"

@@ -75,6 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 export HOLD_SLACK_MARGIN = 20
+# Hold is repaired with the kit's hold buffers (flow/common/hold_repair.tcl). Most of the top's padded
+# paths are the ingress inputs, whose 450 ps setup budget leaves room for their slower SS delay.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -64,6 +64,10 @@ export HOLD_SLACK_MARGIN = 12
 # to their global routes (a repair there met 53 endpoints short of the margin, against 810 after the
 # tree), and buffers placed before global routing leave the routes room for them.
 export HOLD_REPAIR_AFTER_CTS = 1
+# The kit's hold buffers stay barred here (flow/common/hold_repair.tcl): the padded paths are mostly the
+# DAC core side inputs, whose hold needs the FF insertion (about 150 ps) while setup leaves about 500 ps
+# at SS. Padded with hold buffers, dac_sysref took 590 ps at SS, and its setup constraint in the
+# partition's timing view rose from 243 to 450 ps, which the top then missed by 7 ps.
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
