@@ -604,7 +604,10 @@ define hold_session
 	  > $(HOLD_OUT)/$(1).log 2>&1 && echo 0 > $(HOLD_OUT)/$(1).status || echo 1 > $(HOLD_OUT)/$(1).status ) &
 endef
 
+HOLD_MARGIN_OUT ?= $(CHECKS)/hold-margin/$(HOLD_LEVEL)
+
 .PHONY: hold-margin
+hold-margin: HOLD_OUT = $(HOLD_MARGIN_OUT)
 hold-margin:
 	@test -f $(HOLD_DB) || { echo "hold-margin: no routed database $(HOLD_DB)" >&2; exit 1; }
 	@test -f $(HOLD_RUN)/parasitics/FF.spef || { echo "hold-margin: no sign-off run in $(HOLD_RUN)" >&2; exit 1; }
