@@ -79,8 +79,8 @@ export HOLD_SLACK_MARGIN = 20
 # paths are the ingress inputs, whose 450 ps setup budget leaves room for their slower SS delay.
 export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 # Setup keeps 10 ps in hand, which hold repair may not spend: with none, the ingress paths came out of
-# hold repair with 1 to 3 ps of setup on the global routes and 0.3 ps short at sign-off, since their
-# hold buffers take about three times their FF delay at SS.
+# hold repair 2.6 ps short of setup at SS in the flow's final report and 0.3 ps short at sign-off, since
+# their hold buffers take about three times their FF delay at SS.
 export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
