@@ -20,6 +20,8 @@ FIGURES = [
     ("cell area", "cell_area_um2", "{:,.1f} um2", 1),
     ("utilization", "utilisation_pct", "{:.1f}%", 1),
     ("clock power at TT on the workload (estimate)", "clock_power_mw", "{:.2f} mW", 1),
+    ("combinational power at TT on the workload (estimate)", "combinational_power_mw", "{:.2f} mW", 1),
+    ("macro power at TT: partitions and SRAMs (estimate)", "macro_power_mw", "{:.2f} mW", 1),
     ("total power at TT on the workload (estimate)", "power_mw", "{:.2f} mW", 1),
     ("worst setup slack, SS", "setup_slack_{mode}_SS_ns", "{:+.1f} ps", 1000),
     ("worst setup slack, FF", "setup_slack_{mode}_FF_ns", "{:+.1f} ps", 1000),
