@@ -250,6 +250,171 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - 0
      - 39,965
      - 4,908
+   * - Scan chains by the clock tree, scan_en unconstrained in the layout reading (1,680 to 535 hold buffers)
+     - 41212b8, before the hold cells
+     - dac_channel
+     - GDS
+     - +28.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - The same at the top: hold repaired after the tree and again on global routes (4,700 to 4,139 hold buffers, 1,715 + 2,425 added)
+     - 41212b8, before the hold cells
+     - dac_backend
+     - GDS
+     - -8.0
+     - -20.5
+     - +14.4
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - Hold cells freed in the platform's list (1,633 HB cells, 378 of them hold buffers), dropped
+     - 41212b8, list narrowed
+     - dac_channel
+     - GDS
+     - +5.7
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - Hold cells for hold repair alone, at both repairs (363 hold buffers)
+     - 41212b8
+     - dac_channel
+     - GDS
+     - +21.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - The partition's hold on global routes only, stopped at 2 and then 3 gcell edges over the adjusted capacity (M3 and M4 at 15%)
+     - 41212b8
+     - dac_channel
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 2, 3
+     - n/a
+     - n/a
+     - n/a
+   * - Hold cells at the top, hold on global routes only (1,908 hold buffers); sign-off setup 14.7 ps short at u_ch2/scan_out[3] and 6.8 ps at dac3_sysref
+     - 41212b8
+     - dac_backend
+     - GDS
+     - -15.2
+     - -67.0
+     - -0.2
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - Hold cells barred in the partition, chains end at their scan outputs (545 hold buffers); sign-off run of the release candidate
+     - 8d2a77a
+     - dac_channel
+     - GDS
+     - +31.3 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 2 over the adjusted capacity, 0 short of tracks
+     - 0
+     - 36,085
+     - 5,480
+   * - Hold cells at the top, no setup in hand (2,404 hold buffers); sign-off setup 0.3 ps short on two ingress endpoints
+     - 8d2a77a
+     - dac_backend
+     - GDS
+     - -2.6
+     - -18.7
+     - +13.4
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - The top without hold cells (3,549 hold buffers), dropped
+     - 8d2a77a, HOLD_CELLS empty
+     - dac_backend
+     - GDS
+     - -0.7
+     - -0.7
+     - +8.9
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - Hold cells at the top with 10 ps of setup in hand (1,752 hold buffers); release candidate
+     - 689c51a
+     - dac_backend
+     - GDS
+     - +13.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - A repeater between the trunk's root and each branch (2,270 hold buffers, mean cclk insertion 377.5 against 372.3 ps at SS), dropped
+     - fe90c2e + repeaters
+     - dac_backend
+     - GDS
+     - +13.6
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - The same with the top's clock wires estimated on M6: the same layout, since the tool prices clock trunks by their layers; dropped
+     - fe90c2e + repeaters + M6
+     - dac_backend
+     - GDS
+     - +13.6
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - Release 1.1, first attempt: the partition's --release run beside the top's sign-off step of make signoff; that step was stopped by the out-of-memory killer
+     - fe90c2e
+     - dac_backend
+     - GDS
+     - +14.0 (candidate)
+     - 0
+     - +6.7 (candidate)
+     - 0
+     - 0
+     - 36,998
+     - 4,617
+   * - Release 1.1, make signoff and --release (sign-off command)
+     - fe90c2e
+     - dac_channel
+     - GDS
+     - +31.3
+     - 0
+     - +10.8
+     - 2 over the adjusted capacity, 0 short of tracks
+     - 0
+     - 36,085
+     - 5,480
+   * - Release 1.1, make signoff and --release (sign-off command)
+     - fe90c2e
+     - dac_backend
+     - GDS
+     - +14.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 36,998
+     - 4,617
 
 Records:
 
@@ -263,3 +428,5 @@ Records:
 - `Flat timing of the hierarchy <flat-timing.rst>`_
 - `Abstract against flat timing of the partition's boundary <abstract-vs-flat.rst>`_
 - `Release 1.0 <release-1.0.rst>`_
+- `Hold and scan recovery (release 1.1) <hold-recovery.rst>`_
+- `Release 1.1 <release-1.1.rst>`_
