@@ -9,7 +9,7 @@ gives what you need to place the block, feed it, route over it, clock it, bring 
 ports, word formats and registers are in the interface specification, and the reasons for the floorplan and
 the clocking are in the specification.
 
-The figures come from the layouts of release 1.0 (commit 5bb68c2). Every power, IR drop and timing figure that includes the SRAMs rests on their typical-only
+The figures come from the layouts of release 1.1 (commit fe90c2e). Every power, IR drop and timing figure that includes the SRAMs rests on their typical-only
 views, and every figure taken through a timing view rather than the layout is an abstract's. Both kinds are
 marked as estimates.
 
@@ -140,14 +140,14 @@ and 1.5% in the top, from the bumps, so that the two stay within the chip's 2% p
      - Worst place
    * - partition, from its M6 pins
      - 0.5%
-     - 0.32%
-     - 0.36%
-     - a cclk leaf buffer under the FIFO, (82.4, 58.3) um
+     - 0.41%
+     - 0.39%
+     - cclk leaf buffers under the FIFO, (73.3, 58.6) and (89.5, 58.3) um
    * - top, from the bumps
      - 1.5%
      - 1.04%
-     - 1.22%
-     - reference SRAMs of slices 2 and 3, (318.7, 102.5) and (472.9, 114.5) um
+     - 1.04%
+     - the reference SRAM of slice 2, (318.7, 102.5) um
 
 The drop is taken at TT on the power of the testbench's workload. The power below is the sign-off
 command's, at TT and 1.0 GHz on the same workload, with each partition counted at the power of its own run.
@@ -161,8 +161,8 @@ command's, at TT and 1.0 GHz on the same workload, with each partition counted a
      - Top with four partitions
    * - functional (estimates)
      - TT, 1.0 GHz, the testbench's workload
-     - 16.8 mW
-     - 158.9 mW
+     - 16.6 mW
+     - 157.6 mW
    * - scan shift
      - 100 MHz on every clock, every flop shifting
      - not measured
@@ -214,26 +214,26 @@ transition, which is what a tree builder at the chip reads. They carry no on-chi
      - Clock tree path, top's view (estimate)
    * - ``cclk``
      - SS
-     - 446.5 ps
-     - 41.7 ps
-     - 319.1 to 395.6 ps
+     - 453.4 ps
+     - 47.1 ps
+     - 326.0 to 393.9 ps
    * - ``cclk``
      - FF
-     - 285.6 ps
-     - 41.1 ps
-     - 176.6 to 230.7 ps
+     - 290.3 ps
+     - 41.6 ps
+     - 179.1 to 231.3 ps
    * - ``dclkN``
      - SS
-     - 291.4 ps
-     - 37.0 ps
-     - 215.8 to 268.4 ps
+     - 264.5 ps
+     - 34.0 ps
+     - 199.6 to 246.4 ps
    * - ``dclkN``
      - FF
-     - 166.7 ps
-     - 34.9 ps
-     - 115.5 to 156.8 ps
+     - 148.1 ps
+     - 27.9 ps
+     - 108.2 to 141.4 ps
 
-These figures come from the release layouts of commit 5bb68c2 (the flat timing result and the region table,
+These figures come from the release layouts of commit fe90c2e (the flat timing result and the region table,
 whose dclk rows time the partition from its pin). The specification's limits are 595 ps of insertion and 100 ps of skew for cclk over every
 sink, and 350 ps and 80 ps for each dclk inside its partition. cclk runs on an M6 trunk along the north band
 with one drop into each slice, and each partition's write side lands among the top's own registers at both
@@ -284,13 +284,19 @@ pins.
      - cclk
      - the top's own registers
 
-``scan_out`` is 0 in the RTL, since the chains are stitched in layout. A project script shifts a pattern
-through every chain of the routed netlist.
+``scan_out`` is 0 in the RTL, since the chains are stitched in layout: by location after placement, then
+again in order of the clock tree, so the order of the registers along a chain follows the tree and not
+the floorplan. A project script shifts a pattern through every chain of the routed netlist.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels to GDS if needed and collects their views in ``build/handoff/LEVEL/``.
+To rebuild and sign off a release, check out its commit (the README lists each release by version and commit)
+into a clean folder with an empty build folder and run ``make signoff``. Run alone, it was seen to peak at about
+19 GB of used memory, and it took 38 minutes on 15 cores for release 1.1. Give it the machine: a second sign-off
+run beside it had the top's sign-off step stopped by the out-of-memory killer on a 47 GB machine, in the release
+runs of 1.0 and 1.1 alike.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +333,7 @@ port tables, its supply pins and obstructions, the reserved M7 stripes, each vie
 arcs and the clock tree paths, and each mode's clocks and case analysis. It also checks that the fast view's
 clock-to-output delays lie below the slow view's. It reads ``build/handoff/`` once ``make handoff`` has filled
 it, and each level's views and constraints before that. The table gives what it read from the views of both
-levels of release 1.0 (commit 5bb68c2).
+levels of release 1.1 (commit fe90c2e).
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +346,8 @@ levels of release 1.0 (commit 5bb68c2).
      - 603.504 x 169.29 um, 4,583 pins on M5, 499 north and 4,084 south, as the port tables
    * - abstract: supplies and obstructions
      - VDD and VSS on M6, M1 to M6 closed over the whole partition, M7 free
-     - VDD (81 straps) and VSS (82 straps) on M9, M1 to M6 closed over the core, M7 obstructed over 47.4% of
-       the core, every reserved stripe included
+     - VDD (81 straps) and VSS (82 straps) on M9, M1 to M6 closed over the core, M7 obstructed over 12.2% of
+       the core, every reserved stripe left open
    * - timing views: pins, clock pins, arcs
      - 1,303 pins, clock pins ``cclk`` and ``dclk``, setup and hold at 257 inputs, clock-to-output at all
        1,041 outputs. ``cmd_data[14]``, ``[15]``, ``[22]`` and ``[23]`` (reserved command bits) and
@@ -351,11 +357,11 @@ levels of release 1.0 (commit 5bb68c2).
        no check
    * - timing views: clock tree paths at a 20 ps transition, SS and FF, without on-chip variation
        (estimates)
-     - ``cclk`` 125.0 to 143.3 ps and 71.8 to 85.5 ps, ``dclk`` 215.3 to 267.7 ps and 115.0 to 156.2 ps
-     - ``cclk`` 319.1 to 395.6 ps and 176.6 to 230.7 ps, ``dclkN`` 215.8 to 268.4 ps and 115.5 to 156.8 ps
+     - ``cclk`` 124.1 to 141.3 ps and 70.5 to 85.1 ps, ``dclk`` 199.2 to 245.8 ps and 107.9 to 141.0 ps
+     - ``cclk`` 326.0 to 393.9 ps and 179.1 to 231.3 ps, ``dclkN`` 199.6 to 246.4 ps and 108.2 to 141.4 ps
    * - fast view against the slow one
-     - clock-to-output at most 69% of the slow view's
-     - clock-to-output at most 65% of the slow view's
+     - clock-to-output at most 68% of the slow view's
+     - clock-to-output at most 66% of the slow view's
    * - constraints
      - cclk and dclk at 1,000 ps (functional, ``scan_en`` = 0) and 10,000 ps (shift, ``scan_en`` = 1)
      - cclk and ``dclk0`` to ``dclk3`` at 1,000 ps (functional, ``scan_en`` = 0) and 10,000 ps (shift,
@@ -363,9 +369,9 @@ levels of release 1.0 (commit 5bb68c2).
 
 The partition's timing view was also timed against its layout, by timing the top's boundary paths once
 through the view and once flat (run record Abstract against flat timing of the partition's boundary). The
-worst path of every boundary group agrees within 2.1 ps at SS and FF, except for the hold of the cclk inputs
-at SS, where the view is up to 6.4 ps pessimistic. At single pins the view is at most 3.6 ps optimistic and up
-to 18 ps pessimistic. Its clock tree paths carry no on-chip variation, so use the flat insertion above when you
+worst path of every boundary group agrees within 2.7 ps at SS and FF, except for the hold of the cclk inputs
+at SS, where the view is up to 6.1 ps pessimistic. At single pins the view is at most 3.6 ps optimistic and up
+to 21.2 ps pessimistic (``make abstract-vs-flat`` in the release run of 1.1). Its clock tree paths carry no on-chip variation, so use the flat insertion above when you
 budget the chip's clock.
 
 The top's abstract leaves all 56 reserved M7 stripes open. The stripe between x = 446.35 and 449.95 um lies
@@ -375,5 +381,8 @@ between partitions 2 and 3.
 Open items
 ----------
 
-No item is open: both levels pass the sign-off command's release run, and the project's checks pass. The
-figures that rest on the SRAMs' typical-only views are estimates, and shift-mode power was not measured.
+Both levels pass the sign-off command's release run. One of the project's own checks is not met: the
+partition's routed utilization is 55.97%, below the window of 56 to 60% that the level counts hold it to
+around the specification's 58%, because release 1.1 removed 1,135 hold buffers from the partition at the
+outline of release 1.0. The figures that rest on the SRAMs' typical-only views are estimates, and shift-mode
+power was not measured.

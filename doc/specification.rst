@@ -1043,7 +1043,10 @@ The margins at the SS corner follow from the 1,000 ps period and the 30 ps setup
 Scan
 ====
 
-Flops become scan flops after the floorplan, and the chains are stitched by location after global placement. No
+Flops become scan flops after the floorplan, and the chains are stitched by location after global placement.
+Once the clock tree is built, each chain is stitched again within its own flops, in falling order of clock
+arrival, so that each scan input is fed from a flop on the same or a later leaf of the tree (within 3 ps) and the shift
+paths seldom need hold buffers of their own; each chain keeps its ports and ends next to its scan output. No
 chain crosses a clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. A
 partition has one cclk chain and four dclk chains, and the top has two cclk chains, so S = 4 x 5 + 2 = 22. A project
 script flushes every chain in simulation.
