@@ -146,8 +146,8 @@ shift modes.
      - 5,583.4 um2
      - 5,480.1 um2
    * - utilization
-     - 57.0%
-     - 56.0%
+     - 57.02%
+     - 55.97%
    * - clock power at TT on the workload (estimate)
      - 3.89 mW
      - 3.88 mW
@@ -201,8 +201,8 @@ shift modes.
      - 4,907.7 um2
      - 4,616.7 um2
    * - utilization
-     - 52.1%
-     - 51.8%
+     - 52.12%
+     - 51.82%
    * - clock power at TT on the workload (estimate)
      - 4.11 mW
      - 4.44 mW

@@ -18,7 +18,7 @@ import sys
 FIGURES = [
     ("placed instances", "placed_cells", "{:,.0f}", 1),
     ("cell area", "cell_area_um2", "{:,.1f} um2", 1),
-    ("utilization", "utilisation_pct", "{:.1f}%", 1),
+    ("utilization", "utilisation_pct", "{:.2f}%", 1),
     ("clock power at TT on the workload (estimate)", "clock_power_mw", "{:.2f} mW", 1),
     ("combinational power at TT on the workload (estimate)", "combinational_power_mw", "{:.2f} mW", 1),
     ("macro power at TT: partitions and SRAMs (estimate)", "macro_power_mw", "{:.2f} mW", 1),
