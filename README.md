@@ -8,6 +8,8 @@ ingress, the reference delay memories, the long-term learning engines, the packe
 
 ![routed top level](runs/pictures/dac_backend_routed.png)
 
+The routed top level of release 1.1 (commit fe90c2e), from its release run.
+
 ## Status
 
 Release 1.1 is commit fe90c2e. Both levels are signed off by the sign-off command: on a clean clone of that
