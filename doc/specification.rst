@@ -822,6 +822,53 @@ and its height follows from 52% utilization with the partitions counted by their
 Under the partitions the core keeps its 3.24 um strip of port buffer rows, and above them the north band is
 90.45 um tall. The wider south edge gives the partition's 1,021 south pins 138 um in place of 133 um.
 
+Outline after the hold recovery
+-------------------------------
+
+The outline at RTL freeze was sized from the routed cell area of release 1.0, which carried 1,680 hold buffers
+in each partition. Release 1.1 removed 1,135 of them, and its routed cells covered 5,515 um2 of the same 9,854 um2
+core (55.97%), under the 56 to 60% that the level counts allow around 58%. The outline below gives that area back.
+It is derived by the same rules from the level counts of release 1.1 (cells with taps and the clock tree, fill
+and decap left out), and the RTL, testbench and constraint budgets are unchanged.
+
+.. code-block:: text
+
+   partition cells             5,515 um2
+   core at 58%                 9,509 um2
+   core                        134.784 x 70.47 um = 9,498 um2 (312 steps, 261 rows; 58.1%)
+   die                         136.944 x 72.63 um = 9,946 um2
+
+The top's own cells and SRAMs came to 9,530 um2 in release 1.1 (51.82% of the old core less the four old
+footprints). The core width is the four partitions and three 8.208 um channels, and the height again follows
+from 52% with the partitions counted by their footprint:
+
+.. code-block:: text
+
+   top cells and SRAMs         9,530 um2
+   partitions                 39,785 um2   (4 x 136.944 x 72.63)
+   total                      49,315 um2
+   core width                 4 x 136.944 + 3 x 8.208 = 572.4 um
+   core at 52%                94,836 um2
+   core height                94,836 / 572.4 = 165.68 um, 614 rows = 165.78 um (52.0%)
+   die                        (572.4 + 2 x 8.64) x (165.78 + 2 x 1.08) = 589.68 x 167.94 um = 99,031 um2
+   aspect                     589.68 / 167.94 = 3.51
+
+A partition that only got lower would leave the top 603.5 um wide and about 3.62:1, outside 3.4 to 3.6, so the
+partition is also narrowed. Its width is chosen in 0.432 um steps, with the row count that keeps 58% at each
+step. From 307 to 316 steps the top stays within 3.4 to 3.6, and 312 steps come closest to 3.5. Two other needs
+were checked at this width and leave room. The 1,021 south pins in the DAC core's order take 98 um of the
+134.8 um core edge at one pin every second M5 track, so the port band keeps its pin order with 37 um to spare,
+and the band grows about 2.6% taller as the edge gets 2.5% shorter. Each slice of the north band is 145.15 um wide
+(a partition and a channel) and 89.9 um tall. Its two 64x64 SRAMs (8.36 x 28 um, one above the other) and its
+256x64 SRAM (16.72 x 42 um) stand 8.64 um in from the slice's ends, which leaves about 95 um of width between
+them for the reference delay and learning logic, and the stacked pair reaches 71 um above the partition's north edge,
+under the ingress band. A narrower partition would make the band taller and the top less wide than 3.5:1, and a
+wider one the reverse, so neither need moves the choice.
+
+Everything else follows the outline by query or by a derived figure: the partition's pins, regions and port
+register band, the top's slices, SRAM places and pins, the power grid and the M7 stripes kept for the chip's
+routes, the cclk trunk and its taps, the scan chains and the bump feed points of the IR drop analysis.
+
 Partitions
 ----------
 

@@ -34,6 +34,17 @@ def read_straps(def_path, layer, width):
     return {key: sorted(value) for key, value in straps.items()}
 
 
+def read_die(def_path):
+    """Return the die box of a DEF in microns."""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    box = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not box:
+        sys.exit("bump_sources: FAIL no units or die area in %s" % def_path)
+    return [int(value) / int(units.group(1)) for value in box.groups()]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -41,12 +52,20 @@ def main():
     parser.add_argument("--width-nm", type=int, default=1600)
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
     parser.add_argument("--column-pitch", type=float, required=True)
-    parser.add_argument("--rows", type=float, nargs="+", required=True)
+    parser.add_argument("--row-pitch", type=float, required=True)
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--points", type=int, default=5)
     args = parser.parse_args()
 
     straps = read_straps(args.def_path, args.layer, args.width_nm)
+    die = read_die(args.def_path)
+
+    # centre as many bump rows on the die as fit a pad inside it
+    height = die[3] - die[1]
+    count = int((height - args.pad) // args.row_pitch) + 1
+    first_row = die[1] + (height - (count - 1) * args.row_pitch) / 2
+    rows = [round(first_row + row * args.row_pitch, 3) for row in range(count)]
+    print("# bump rows at y = %s um" % ", ".join("%.3f" % y for y in rows))
     for net in args.nets:
         if not straps.get(net):
             sys.exit("bump_sources: FAIL no %s strap of %s on %s" % (args.layer, net, args.def_path))
@@ -61,7 +80,7 @@ def main():
     sources = {first: [], second: []}
     half = args.pad / 2
     offsets = [(-half + half / args.points) + i * args.pad / args.points for i in range(args.points)]
-    for row, y in enumerate(args.rows):
+    for row, y in enumerate(rows):
         for column, x in enumerate(columns):
             net = args.nets[(row + column) % 2]
             under = [s for s in straps[net] if abs(s - x) <= half]
@@ -72,7 +91,7 @@ def main():
                     sources[net].append((strap, round(y + offset, 3)))
 
     # print the TOML lines
-    bumps = len(args.rows) * len(columns)
+    bumps = len(rows) * len(columns)
     print("# %d bumps, %s and %s alternating, a %.1f um pad each, %d feed points on each %s strap under a pad"
           % (bumps, first, second, args.pad, args.points, args.layer))
     for net in args.nets:

@@ -8,6 +8,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import read_config  # noqa: E402
 from liberty_reader import read_liberty, table_at  # noqa: E402
 
 # ports of each level: width, direction, edge (interface specification, Top ports and Partition ports)
@@ -36,16 +37,27 @@ for channel in range(4):
     })
 
 LEVELS = {
-    "dac_channel": dict(ports=PARTITION_PORTS, size=(140.4, 73.44), core=(1.08, 1.08, 139.32, 72.36),
+    "dac_channel": dict(ports=PARTITION_PORTS,
                         pin_layer="M5", supply_layer="M6",
                         closed=("M1", "M2", "M3", "M4", "M5", "M6"), clocks={"cclk", "dclk"},
                         periods={"func": 1000.0, "shift": 10000.0}),
-    "dac_backend": dict(ports=TOP_PORTS, size=(603.504, 169.29), core=(8.64, 1.08, 594.864, 168.21),
+    "dac_backend": dict(ports=TOP_PORTS,
                         pin_layer="M5", supply_layer="M9",
                         closed=("M1", "M2", "M3", "M4", "M5", "M6"), clocks={"cclk", "dclk0", "dclk1", "dclk2", "dclk3"},
                         periods={"func": 1000.0, "shift": 10000.0}),
 }
 RESERVED_SHARE = 1 / 3
+FLOW = Path(__file__).resolve().parent.parent / "flow"
+
+
+def read_outline(level):
+    """Add the die size and core box of the level's layout settings to its expectations."""
+    settings = read_config(FLOW / level / "config.mk")
+    die = [float(value) for value in settings["DIE_AREA"].split()]
+    core = tuple(float(value) for value in settings["CORE_AREA"].split())
+    if len(die) != 4 or len(core) != 4:
+        raise ValueError(f"the outline of {level} is not four numbers")
+    LEVELS[level].update(size=(die[2] - die[0], die[3] - die[1]), core=core)
 
 
 class Report:
@@ -358,6 +370,7 @@ def main():
 
     report = Report()
     try:
+        read_outline(arguments.level)
         lef, signals = check_lef(report, arguments.level, arguments.lef, arguments.def_path)
         views = dict(item.split("=", 1) for item in arguments.lib)
         check_liberty(report, arguments.level, views, signals, arguments.slew)

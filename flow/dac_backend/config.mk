@@ -30,12 +30,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 # floorplan
-# The outline at RTL freeze (specification, Outline at RTL freeze): four partitions of 140.4 x 73.44 um
-# in a row, 8.208 um apart, over a 3.24 um strip of port buffer rows along the south core edge and under
-# a north band of 90.45 um. With the partition and SRAM footprints counted as macros, about 50,900 um2
-# of cells and macros fill 52% of the 97,980 um2 core; the die is 3.56 times as wide as tall.
-export DIE_AREA = 0 0 603.504 169.29
-export CORE_AREA = 8.64 1.08 594.864 168.21
+# The outline after the hold recovery (specification, Outline after the hold recovery): four partitions
+# of 136.944 x 72.63 um in a row, 8.208 um apart, over a 3.24 um strip of port buffer rows along the
+# south core edge. With the partition and SRAM footprints counted as macros, about 49,300 um2 of cells
+# and macros fill 52% of the 94,892 um2 core (614 rows); the die is 3.51 times as wide as tall.
+export DIE_AREA = 0 0 589.68 167.94
+export CORE_AREA = 8.64 1.08 581.04 166.86
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 0

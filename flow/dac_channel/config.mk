@@ -25,12 +25,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 # floorplan
-# The outline at RTL freeze (specification, Outline at RTL freeze): 5,716 um2 of routed cells fill 58% of
-# a core of 138.24 x 71.28 um, wide and low so that the top comes to about 3.5:1 and the 1,021 south
-# pins get room. The width is a multiple of 0.432 um, the common step of the sites and the M3 and M5
-# tracks, so the top keeps its pins on track; the height is 264 rows.
-export DIE_AREA = 0 0 140.4 73.44
-export CORE_AREA = 1.08 1.08 139.32 72.36
+# The outline after the hold recovery (specification, Outline after the hold recovery): 5,515 um2 of
+# routed cells fill 58% of a core of 134.784 x 70.47 um (312 steps of 0.432 um, 261 rows), narrowed so
+# that the top keeps about 3.5:1. The width stays a multiple of 0.432 um, the common step of the sites
+# and the M3 and M5 tracks, so the top keeps its pins on track.
+export DIE_AREA = 0 0 136.944 72.63
+export CORE_AREA = 1.08 1.08 135.864 71.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export REMOVE_ABC_BUFFERS = 0

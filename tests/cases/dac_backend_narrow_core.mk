@@ -1,3 +1,3 @@
 # dac_backend layout settings with a core 100 um narrower than the floorplan's
 
-export CORE_AREA = 8.64 1.08 494.864 168.21
+export CORE_AREA = 8.64 1.08 481.04 166.86
