@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--row-pitch", type=float, required=True)
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--points", type=int, default=5)
+    parser.add_argument("--check", metavar="TOML", help="compare with the sources of a sign-off configuration")
     args = parser.parse_args()
 
     straps = read_straps(args.def_path, args.layer, args.width_nm)
@@ -92,12 +93,25 @@ def main():
 
     # print the TOML lines
     bumps = len(rows) * len(columns)
-    print("# %d bumps, %s and %s alternating, a %.1f um pad each, %d feed points on each %s strap under a pad"
-          % (bumps, first, second, args.pad, args.points, args.layer))
+    lines = ["# %d bumps, %s and %s alternating, a %.1f um pad each, %d feed points on each %s strap under a pad"
+             % (bumps, first, second, args.pad, args.points, args.layer)]
     for net in args.nets:
         points = ", ".join('["%s", %.3f, %.3f]' % (args.layer, x, y) for x, y in sources[net])
-        print("sources.%s = [%s]" % (net, points))
+        lines.append("sources.%s = [%s]" % (net, points))
+    print("\n".join(lines))
+    if not args.check:
+        return
 
+    # compare with the configuration's lines
+    with open(args.check) as handle:
+        kept = [line.rstrip("\n") for line in handle if line.startswith("sources.")]
+    if not kept:
+        sys.exit("bump_sources: FAIL no sources lines in %s" % args.check)
+    for line in lines[1:]:
+        if line not in kept:
+            sys.exit("bump_sources: FAIL %s of %s differ from the bumps of %s"
+                     % (line.split(" =")[0], args.check, args.def_path))
+    print("bump_sources: PASS %s matches %d bumps of %s" % (args.check, bumps, args.def_path))
 
 if __name__ == "__main__":
     main()

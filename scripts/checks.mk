@@ -102,13 +102,34 @@ hold-classes-case:
 	grep "hold_classes: FAIL no class for hold2" $(CHECKS)/hold/case.log
 	@echo "hold-classes-case: the unknown kind was refused"
 
+# The top's IR drop sources against the bumps of its routed DEF: a bump row every 35 um centred on the
+# die, a column on every fifth M9 strap pair (36 um)
+BUMP_DEF ?= $(BUILD)/dac_backend/final/dac_backend.def
+BUMP_OPTIONS := --column-pitch 36 --row-pitch 35
+.PHONY: bump-sources bump-sources-case
+bump-sources:
+	mkdir -p $(CHECKS)/bumps
+	$(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) $(BUMP_OPTIONS) --check signoff/dac_backend.toml \
+	  > $(CHECKS)/bumps/check.log || { tail -1 $(CHECKS)/bumps/check.log; exit 1; }
+	tail -1 $(CHECKS)/bumps/check.log
+
+# The feed points of the outline at RTL freeze must fail on this DEF.
+bump-sources-case:
+	@echo "bump-sources-case: the old outline's feed points must fail"
+	mkdir -p $(CHECKS)/bumps
+	if $(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) $(BUMP_OPTIONS) \
+	  --check tests/cases/bump_sources_old_outline.toml > $(CHECKS)/bumps/case.log 2>&1; then \
+	  echo "bump-sources-case: the old feed points passed" >&2; exit 1; fi
+	grep "bump_sources: FAIL sources.VDD" $(CHECKS)/bumps/case.log
+	@echo "bump-sources-case: the old feed points were refused"
+
 # every project check, and every check once on its bad input
 # Run them one at a time: the timing sessions use two threads each, side by side.
 .PHONY: checks checks-cases
 checks: scan-flush-dac_channel scan-flush-dac_backend reset-known flat-timing-result region-table-result level-counts \
-  abstract-vs-flat handoff-views
+  abstract-vs-flat handoff-views bump-sources
 checks-cases: scan-flush-case reset-known-case flat-timing-case region-table-case level-counts-case worst-paths-case \
-  abstract-vs-flat-case handoff-views-case hold-classes-case
+  abstract-vs-flat-case handoff-views-case hold-classes-case bump-sources-case
 
 # The partition's timing view against its layout: the top's boundary paths timed once through
 # dac_channel_LEVEL.lib and once flat, a corner a session, one session at a time
