@@ -23,13 +23,28 @@ set strap_x [lsort -integer $strap_x]
 set pair_centre [expr {([lindex $strap_x 0] + [lindex $strap_x 1]) / 2}]
 
 # keep a third of the M7 tracks free for the chip's routes over the block
-# A 3.6 um stripe of every 10.8 um, midway between two strap pairs, runs over the whole die.
+# A stripe of about a third of every 10.8 um, midway between two strap pairs, runs over the whole die.
+# The die is no whole number of pitches, so the stripes that fit are widened to whole M7 tracks until
+# together they cover a third of its width.
 set pitch [expr {round(10.8 * $dbu)}]
 set width [expr {round(3.6 * $dbu)}]
 set die [$block getDieArea]
-set x [expr {$pair_centre + $pitch / 2 - $width / 2}]
-while {$x - $pitch >= [$die xMin]} {
-  incr x -$pitch
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set tracks [[$block findTrackGrid $m7] getGridX]
+set track [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+proc first_stripe {centre pitch width lowest} {
+  set x [expr {$centre + $pitch / 2 - $width / 2}]
+  while {$x - $pitch >= $lowest} {
+    incr x -$pitch
+  }
+  return $x
+}
+set x [first_stripe $pair_centre $pitch $width [$die xMin]]
+set count [expr {($die_width - ($x - [$die xMin]) - $width) / $pitch + 1}]
+set width [expr {int(ceil($die_width / 3.0 / $count / $track)) * $track}]
+set x [first_stripe $pair_centre $pitch $width [$die xMin]]
+if {$x + ($count - 1) * $pitch + $width > [$die xMax]} {
+  error "blockages: $count stripes of [expr {$width / double($dbu)}] um do not fit the die"
 }
 set first $x
 set stripes 0
@@ -52,4 +67,4 @@ for {} {$x + $width <= [$die xMax]} {incr x $pitch} {
   odb::dbObstruction_create $block $m7 $left [$die yMin] [expr {$left + $width}] [$die yMax]
   incr stripes
 }
-puts "blockages: $stripes M7 stripes of 3.6 um from x = [expr {$first / double($dbu)}] um"
+puts "blockages: $stripes M7 stripes of [expr {$width / double($dbu)}] um from x = [expr {$first / double($dbu)}] um"
