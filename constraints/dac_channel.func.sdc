@@ -100,10 +100,13 @@ set_max_delay 1000 -ignore_clock_latency -from $to_dclk_sources -to $to_dclk_sta
 set_false_path -hold -from $to_dclk_sources -to $to_dclk_stages
 
 # cclk to dclk: sample FIFO entries
-# An entry and its mark are written in cclk and read by the dclk read side only while the read count
-# trails the write count by four entries, so they are stable for three cycles before the read.
-set sample_entries [get_cells {u_fifo.entry_live* u_fifo.entry_ref* u_fifo.entry_mark*}]
-set sample_readers [get_pins {u_fifo.rd_live*/D u_fifo.rd_ref*/D u_fifo.rd_aligned*/D u_fifo.mark_error*/D}]
+# An entry's words, mark and lap bit are written together in cclk. The dclk read side takes them into
+# the read register and into its alignment state (aligned flag, lap count and mark error) only while the
+# synchronized write side is aligned and the read count trails the write count by four entries, so they
+# are stable for three cycles before the read.
+set sample_entries [get_cells {u_fifo.entry_live* u_fifo.entry_ref* u_fifo.entry_mark* u_fifo.entry_lap*}]
+set sample_readers [get_pins {u_fifo.rd_live*/D u_fifo.rd_ref*/D u_fifo.rd_aligned*/D u_fifo.rd_lap*/D
+  u_fifo.mark_error*/D}]
 set_max_delay 1000 -ignore_clock_latency -from $sample_entries -to $sample_readers
 set_false_path -hold -from $sample_entries -to $sample_readers
 

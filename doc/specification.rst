@@ -679,8 +679,9 @@ Crossings and their constraints
 
 All clock-domain crossings but one are inside the partition:
 
-- the sample FIFO (cclk to dclk), whose read register loads only while the synchronized write-side aligned flag is
-  set,
+- the sample FIFO (cclk to dclk), whose entries, with their mark and lap bits, are read into the read register,
+  the read side's aligned flag and lap count (``rd_lap``) and ``mark_error`` only while the synchronized
+  write-side aligned flag is set,
 - the command FIFO (cclk to dclk) and the response FIFO (dclk to cclk), each with Gray-coded pointers,
 - the write side's status bits, synchronized into dclk,
 - each port reset into both domains, and the dclk side's out-of-reset flag into cclk.
