@@ -392,8 +392,23 @@ check-inputs-$(1):
 	fi
 endef
 
-$(eval $(call check_inputs_rules,dac_channel))
-$(eval $(call check_inputs_rules,dac_backend))
+# KEEP_CHECK_INPUTS=1 keeps the inputs folder as it stands, for inputs copied from another build,
+# and only checks that it is complete.
+KEEP_CHECK_INPUTS ?=
+
+define check_inputs_kept_rules
+.PHONY: check-inputs-$(1)
+check-inputs-$(1):
+	@in=$(CHECKS)/inputs/$(1); \
+	for file in $(1).v $(1).slow.spef $(1).fast.spef $(1).stage $(1).parasitics; do \
+	  test -s $$$$in/$$$$file || { echo "check-inputs-$(1): $$$$in/$$$$file is missing" >&2; exit 1; }; \
+	done; \
+	echo "check-inputs-$(1): kept $$$$in, $$$$(cat $$$$in/$(1).stage) with $$$$(cat $$$$in/$(1).parasitics) parasitics"
+endef
+
+check_inputs_kind := $(if $(KEEP_CHECK_INPUTS),check_inputs_kept_rules,check_inputs_rules)
+$(eval $(call $(check_inputs_kind),dac_channel))
+$(eval $(call $(check_inputs_kind),dac_backend))
 
 # scan shift through every chain: the partition's five, and at the top its own two and the partitions'
 # twenty through them, on the flat netlist of both levels
@@ -553,6 +568,64 @@ region-table-case: check-inputs-dac_channel
 	  echo "region-table-case: the late trim codes passed" >&2; exit 1; fi
 	grep "FAIL trim codes at slow: insertion" $(CHECKS)/regions_case/region_table.log
 	@echo "region-table-case: the late trim codes were refused"
+
+# crossings between cclk and dclk in the partition, in both modes at the slow and fast corners
+# Each session reads one mode's constraints. The two corners of a mode run side by side.
+
+# run_crossings: out folder, mode, corner, libraries, constraints
+define run_crossings
+	CROSS_MODE=$(2) CROSS_CORNER=$(3) CROSS_OUT=$(1) CROSS_LIBS="$(4)" CROSS_SDC=$(5) \
+	CROSS_STAGE=$$(cat $(CHECKS)/inputs/dac_channel/dac_channel.stage) \
+	CROSS_NETLIST=$(CHECKS)/inputs/dac_channel/dac_channel.v \
+	CROSS_SPEF=$(CHECKS)/inputs/dac_channel/dac_channel.$(3).spef \
+	timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_crossings.tcl \
+	  > $(1).log 2>&1
+endef
+
+CROSSINGS := $(CHECKS)/crossings
+CROSSING_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+.PHONY: clock-crossings clock-crossings-case
+clock-crossings: check-inputs-dac_channel
+	@echo "clock-crossings: func and shift at the slow and fast corners"
+	rm -rf $(CROSSINGS)
+	mkdir -p $(CROSSINGS)
+	( $(call run_crossings,$(CROSSINGS)/func_slow,func,slow,$(SS_LIBS),constraints/dac_channel.func.sdc) \
+	  && echo 0 > $(CROSSINGS)/func_slow.status || echo $$? > $(CROSSINGS)/func_slow.status ) & \
+	( $(call run_crossings,$(CROSSINGS)/func_fast,func,fast,$(FF_LIBS),constraints/dac_channel.func.sdc) \
+	  && echo 0 > $(CROSSINGS)/func_fast.status || echo $$? > $(CROSSINGS)/func_fast.status ) & \
+	wait
+	( $(call run_crossings,$(CROSSINGS)/shift_slow,shift,slow,$(SS_LIBS),constraints/dac_channel.shift.sdc) \
+	  && echo 0 > $(CROSSINGS)/shift_slow.status || echo $$? > $(CROSSINGS)/shift_slow.status ) & \
+	( $(call run_crossings,$(CROSSINGS)/shift_fast,shift,fast,$(FF_LIBS),constraints/dac_channel.shift.sdc) \
+	  && echo 0 > $(CROSSINGS)/shift_fast.status || echo $$? > $(CROSSINGS)/shift_fast.status ) & \
+	wait
+	@status=0; for session in $(CROSSING_SESSIONS); do \
+	  cat $(CROSSINGS)/$$session/summary.txt 2>/dev/null \
+	    || { echo "clock-crossings: no summary of $$session"; tail -3 $(CROSSINGS)/$$session.log; }; \
+	  test "$$(cat $(CROSSINGS)/$$session.status)" = 0 \
+	    || { status=1; echo "clock-crossings: $$session failed, every path in $(CROSSINGS)/$$session.log"; }; \
+	done; \
+	cat $(CROSSINGS)/*/summary.txt > $(CROSSINGS)/summary.txt 2>/dev/null; \
+	exit $$status
+
+# The sample entry group of release 1.1 takes the place of the present group in a copy of the
+# functional constraints, which must fail with the paths from entry_lap.
+clock-crossings-case: check-inputs-dac_channel
+	@echo "clock-crossings-case: the sample entry group of release 1.1, without entry_lap, must fail"
+	rm -rf $(CROSSINGS)_case
+	mkdir -p $(CROSSINGS)_case
+	awk -v group=tests/cases/clock_crossings_sample_group_1.1.sdc ' \
+	  /^set sample_entries / { while ((getline line < group) > 0) print line; skipping = 1; groups++ } \
+	  skipping && /^set_false_path -hold -from [$$]sample_entries / { skipping = 0; next } \
+	  !skipping { print } \
+	  END { exit !(groups == 1 && !skipping) }' \
+	  constraints/dac_channel.func.sdc > $(CROSSINGS)_case/dac_channel.func.sdc
+	if $(call run_crossings,$(CROSSINGS)_case/func_slow,func,slow,$(SS_LIBS),$(CROSSINGS)_case/dac_channel.func.sdc); then \
+	  echo "clock-crossings-case: the group without entry_lap passed" >&2; exit 1; fi
+	grep -E "FAIL setup cclk to dclk: [0-9]+ paths from u_fifo.entry_lap\[\*\] to u_fifo.rd_ref\[\*\]" \
+	  $(CROSSINGS)_case/func_slow/summary.txt
+	@echo "clock-crossings-case: the group without entry_lap was refused"
 
 # --------------------------------------------------------------------------------------------------
 # hold buffers of a routed level by class: make hold-buffers HOLD_LEVEL=dac_channel
