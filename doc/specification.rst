@@ -694,6 +694,8 @@ Every crossing and every asynchronous input has a set_max_delay of one period (1
 and a set_false_path -hold, each with its reason written beside it. The maximum delay bounds the data path alone,
 because the phase between the clocks is unknown. It keeps the bits of a Gray pointer within one period of each
 other. A clock group or a full false path is never used, because either would remove that bound.
+``make clock-crossings`` checks the routed partition in both modes at the slow and fast corners, and fails on
+any path between cclk and dclk, setup or hold, that is still timed with both clocks' insertion.
 
 Alignment
 =========

@@ -430,3 +430,4 @@ Records:
 - `Release 1.0 <release-1.0.rst>`_
 - `Hold and scan recovery (release 1.1) <hold-recovery.rst>`_
 - `Release 1.1 <release-1.1.rst>`_
+- `Sample FIFO crossing group <clock-crossings.rst>`_
