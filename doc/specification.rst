@@ -679,8 +679,9 @@ Crossings and their constraints
 
 All clock-domain crossings but one are inside the partition:
 
-- the sample FIFO (cclk to dclk), whose read register loads only while the synchronized write-side aligned flag is
-  set,
+- the sample FIFO (cclk to dclk), whose entries, with their mark and lap bits, are read into the read register,
+  the read side's aligned flag and lap count (``rd_lap``) and ``mark_error`` only while the synchronized
+  write-side aligned flag is set,
 - the command FIFO (cclk to dclk) and the response FIFO (dclk to cclk), each with Gray-coded pointers,
 - the write side's status bits, synchronized into dclk,
 - each port reset into both domains, and the dclk side's out-of-reset flag into cclk.
@@ -693,6 +694,8 @@ Every crossing and every asynchronous input has a set_max_delay of one period (1
 and a set_false_path -hold, each with its reason written beside it. The maximum delay bounds the data path alone,
 because the phase between the clocks is unknown. It keeps the bits of a Gray pointer within one period of each
 other. A clock group or a full false path is never used, because either would remove that bound.
+``make clock-crossings`` checks the routed partition in both modes at the slow and fast corners, and fails on
+any path between cclk and dclk, setup or hold, that is still timed with both clocks' insertion.
 
 Alignment
 =========
