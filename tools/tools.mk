@@ -355,8 +355,20 @@ dac_channel_CHECK_LIBS = $(SS_LIBS)
 dac_backend_CHECK_LIBS = $(SS_LIBS) $(SRAM_LIBS) $(PARTITION_VIEWS)/dac_channel_slow.lib
 CHECK_MODELS := tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv
 
+# CHECK_INPUTS_KEEP=1 keeps the inputs that build/checks/inputs/LEVEL already holds, such as a release
+# run's copied there, and only checks that each file is present.
+CHECK_INPUTS_KEEP ?=
+
 define check_inputs_rules
 .PHONY: check-inputs-$(1)
+ifneq ($(CHECK_INPUTS_KEEP),)
+check-inputs-$(1):
+	@in=$(CHECKS)/inputs/$(1); \
+	for file in $(1).v $(1).slow.spef $(1).fast.spef $(1).stage $(1).parasitics; do \
+	  [ -s $$$$in/$$$$file ] || { echo "check-inputs-$(1): kept inputs lack $$$$in/$$$$file" >&2; exit 1; }; \
+	done; \
+	echo "check-inputs-$(1): kept, $$$$(cat $$$$in/$(1).stage) with $$$$(cat $$$$in/$(1).parasitics) parasitics, in $$$$in"
+else
 check-inputs-$(1):
 	@rm -rf $(CHECKS)/inputs/$(1)
 	@mkdir -p $(CHECKS)/inputs/$(1)
@@ -390,6 +402,7 @@ check-inputs-$(1):
 	  ln -s $(1).estimated.spef $$$$in/$(1).fast.spef; \
 	  echo estimated > $$$$in/$(1).parasitics; \
 	fi
+endif
 endef
 
 $(eval $(call check_inputs_rules,dac_channel))
