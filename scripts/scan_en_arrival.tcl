@@ -44,6 +44,9 @@ foreach name $inputs {
     stop "missing input $name ([expr {[info exists ::env($name)] ? $::env($name) : "not set"}])"
   }
 }
+if {[llength $::env(SCAN_EN_LIBS)] == 0} {
+  stop "no library given"
+}
 foreach lib $::env(SCAN_EN_LIBS) {
   if {![file readable $lib]} {
     stop "missing library $lib"
