@@ -567,6 +567,81 @@ region-table-case: check-inputs-dac_channel
 	grep "FAIL trim codes at slow: insertion" $(CHECKS)/regions_case/region_table.log
 	@echo "region-table-case: the late trim codes were refused"
 
+# arrival of scan_en at every scan enable pin at the slow and fast corners: the partition alone, then
+# the top flat with the four partitions
+# No mode times the scan enable tree, so the sessions read only the clocks, and the driving cell and
+# derates of each level's functional SDC. Each level's two corners run side by side.
+SCAN_EN_SESSIONS := dac_channel_slow dac_channel_fast dac_backend_slow dac_backend_fast
+scan_en_stage = $$(cat $(CHECKS)/inputs/*/*.stage | grep -m1 -x placed || echo routed)
+
+# run_scan_en: out folder, level, corner, libraries, extra variables
+define run_scan_en
+	SCAN_EN_LEVEL=$(2) SCAN_EN_CORNER=$(3) SCAN_EN_OUT=$(1) SCAN_EN_LIBS="$(4)" \
+	SCAN_EN_STAGE=$(if $(filter dac_backend,$(2)),$(scan_en_stage),$$(cat $(CHECKS)/inputs/$(2)/$(2).stage)) \
+	SCAN_EN_PARASITICS=$(if $(filter dac_backend,$(2)),$(flat_parasitics),$$(cat $(CHECKS)/inputs/$(2)/$(2).parasitics)) \
+	SCAN_EN_NETLIST=$(CHECKS)/inputs/$(2)/$(2).v SCAN_EN_SPEF=$(CHECKS)/inputs/$(2)/$(2).$(3).spef \
+	SCAN_EN_PARTITION_NETLIST=$(CHECKS)/inputs/dac_channel/dac_channel.v \
+	SCAN_EN_PARTITION_SPEF=$(CHECKS)/inputs/dac_channel/dac_channel.$(3).spef \
+	SCAN_EN_SDC=constraints/$(2).func.sdc SCAN_EN_CLOCKS="$($(2)_CLOCKS)" $(5) \
+	timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/scan_en_arrival.tcl \
+	  > $(1).log 2>&1
+endef
+
+# scan_en_pair: level, libraries at SS, libraries at FF
+define scan_en_pair
+	( $(call run_scan_en,$(CHECKS)/scan_en/$(1)_slow,$(1),slow,$(2)) && echo 0 > $(CHECKS)/scan_en/$(1)_slow.status \
+	  || echo $$? > $(CHECKS)/scan_en/$(1)_slow.status ) & \
+	( $(call run_scan_en,$(CHECKS)/scan_en/$(1)_fast,$(1),fast,$(3)) && echo 0 > $(CHECKS)/scan_en/$(1)_fast.status \
+	  || echo $$? > $(CHECKS)/scan_en/$(1)_fast.status ) & \
+	wait
+endef
+
+.PHONY: scan-en-arrival scan-en-arrival-case
+scan-en-arrival: check-inputs-dac_channel check-inputs-dac_backend
+	@echo "scan-en-arrival: the partition and the flat top at the slow and fast corners"
+	rm -rf $(CHECKS)/scan_en
+	mkdir -p $(CHECKS)/scan_en
+	@echo "scan-en-arrival: dac_channel"
+	@$(call scan_en_pair,dac_channel,$(SS_LIBS),$(FF_LIBS))
+	@echo "scan-en-arrival: dac_backend with the four partitions"
+	@$(call scan_en_pair,dac_backend,$(SS_LIBS) $(SRAM_LIBS),$(FF_LIBS) $(SRAM_LIBS))
+	@out=$(CHECKS)/scan_en; \
+	{ echo "scan_en at every scan enable pin, in ps, from the port with input delay 0 (scripts/scan_en_arrival.tcl)"; \
+	  echo "shift and capture: latest arrival after scan_en rises and falls; earliest: either edge;"; \
+	  echo "settle: before a clock edge at the clock port, setup included; hold: after it"; \
+	  echo; \
+	  for session in $(SCAN_EN_SESSIONS); do \
+	    if [ -s $$out/$$session/table.txt ]; then head -1 $$out/$$session/summary.txt; \
+	    else echo "FAIL $$session wrote no table, see $$out/$$session.log"; fi; \
+	  done; \
+	  echo; \
+	  header=; for session in $(SCAN_EN_SESSIONS); do \
+	    [ -n "$$header" ] || [ ! -s $$out/$$session/table.txt ] || header=$$(head -1 $$out/$$session/table.txt); \
+	  done; \
+	  [ -z "$$header" ] || echo "$$header"; \
+	  for session in $(SCAN_EN_SESSIONS); do \
+	    [ ! -s $$out/$$session/table.txt ] || tail -n +2 $$out/$$session/table.txt; \
+	  done; \
+	  for session in $(SCAN_EN_SESSIONS); do \
+	    [ ! -f $$out/$$session/summary.txt ] || grep -h "^FAIL" $$out/$$session/summary.txt || true; \
+	  done; \
+	} > $$out/summary.txt
+	@cat $(CHECKS)/scan_en/summary.txt
+	@status=0; for session in $(SCAN_EN_SESSIONS); do \
+	  test "$$(cat $(CHECKS)/scan_en/$$session.status)" = 0 || { echo "scan-en-arrival: $$session failed" >&2; status=1; }; \
+	done; \
+	if grep -q "^FAIL" $(CHECKS)/scan_en/summary.txt; then status=1; fi; \
+	exit $$status
+
+scan-en-arrival-case: check-inputs-dac_channel
+	@echo "scan-en-arrival-case: a partition with one scan enable pin tied low must fail"
+	rm -rf $(CHECKS)/scan_en_case
+	mkdir -p $(CHECKS)/scan_en_case
+	if $(call run_scan_en,$(CHECKS)/scan_en_case/dac_channel_slow,dac_channel,slow,$(SS_LIBS),SCAN_EN_CASE=tests/cases/scan_en_pin_tied_off.tcl); then \
+	  echo "scan-en-arrival-case: the tied pin passed" >&2; exit 1; fi
+	grep "FAIL 1 of [0-9]* scan enable pins not reached from scan_en" $(CHECKS)/scan_en_case/dac_channel_slow/summary.txt
+	@echo "scan-en-arrival-case: the tied pin was refused"
+
 # --------------------------------------------------------------------------------------------------
 # hold buffers of a routed level by class: make hold-buffers HOLD_LEVEL=dac_channel
 #
