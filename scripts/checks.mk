@@ -106,9 +106,9 @@ hold-classes-case:
 # Run them one at a time: the timing sessions use two threads each, side by side.
 .PHONY: checks checks-cases
 checks: scan-flush-dac_channel scan-flush-dac_backend reset-known flat-timing-result region-table-result level-counts \
-  abstract-vs-flat handoff-views
+  abstract-vs-flat handoff-views scan-en-arrival
 checks-cases: scan-flush-case reset-known-case flat-timing-case region-table-case level-counts-case worst-paths-case \
-  abstract-vs-flat-case handoff-views-case hold-classes-case
+  abstract-vs-flat-case handoff-views-case hold-classes-case scan-en-arrival-case
 
 # The partition's timing view against its layout: the top's boundary paths timed once through
 # dac_channel_LEVEL.lib and once flat, a corner a session, one session at a time
