@@ -288,6 +288,81 @@ pins.
 again in order of the clock tree, so the order of the registers along a chain follows the tree and not
 the floorplan. A project script shifts a pattern through every chain of the routed netlist.
 
+Scan enable settling
+~~~~~~~~~~~~~~~~~~~~
+
+No mode times the ``scan_en`` tree. The functional constraints hold ``scan_en`` at 0 and the shift
+constraints hold it at 1, so sign-off never sees it change, and the layout reading gives its paths no
+timing. ``make scan-en-arrival`` therefore times ``scan_en`` on its own, from its pin to the SE pin of
+every scan flop and the test enable of every clock gate, with the clocks propagated from their pins and
+no other constraint. The ``scan_en`` and clock pins are driven by the SDC's driving cell
+(``BUFx4_ASAP7_75t_R``, whose own 1 to 12 ps are included) with its input at time 0, the delays carry the 5% on-chip variation, and clock
+uncertainty is not added. The check fails if any scan enable pin is not reached from ``scan_en``.
+
+Change ``scan_en`` at least the settling time below before the first shift edge (after it rises) or the
+first capture edge (after it falls) at the clock pins. The settling time is the arrival at the SE pin
+plus its setup time, less the clock's own insertion to that register, and the worst over both edges.
+The latest arrival alone, counted from the ``scan_en`` pin, is given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan enable pins
+     - Pins
+     - Latest arrival, SS
+     - Latest arrival, FF
+     - Settling time, SS
+     - Settling time, FF
+   * - the top's own registers and clock gates
+     - 5,104
+     - 1,109.5 ps
+     - 563.0 ps
+     - 809.5 ps
+     - 368.1 ps
+   * - inside ``u_ch0``
+     - 7,694
+     - 1,050.1 ps
+     - 534.1 ps
+     - 989.9 ps
+     - 486.8 ps
+   * - inside ``u_ch1``
+     - 7,694
+     - 1,044.2 ps
+     - 524.8 ps
+     - 984.3 ps
+     - 479.5 ps
+   * - inside ``u_ch2``
+     - 7,694
+     - 1,153.0 ps
+     - 573.8 ps
+     - 1,093.2 ps
+     - 527.1 ps
+   * - inside ``u_ch3``
+     - 7,694
+     - 1,440.4 ps
+     - 728.8 ps
+     - 1,380.7 ps
+     - 681.7 ps
+   * - ``dac_channel`` alone, from its own ``scan_en`` pin
+     - 7,694
+     - 460.7 ps
+     - 230.7 ps
+     - 402.6 ps
+     - 189.2 ps
+
+For the block, allow 1.38 ns at SS and 0.68 ns at FF, both set by the trim code registers of ``u_ch3``.
+Most of that time is spent at the top, where ``scan_en`` passes 14 to 25 buffers in series on its way to
+a partition or a register of the north band, so the partitions differ by up to 400 ps at SS. The shift constraints give the ``scan_en``
+pin 40% of the 10 ns shift period, which leaves 6 ns for these paths.
+
+Keep ``scan_en`` stable for at least 260 ps at SS and 190 ps at FF after the last edge at the clock pins
+before it changes. Its earliest arrival at the top's own registers (182.8 ps at SS, 90.2 ps at FF) comes
+before their clock, while inside the partitions it arrives after their clock at both corners.
+
+These figures come from the release 1.1 layouts (commit fe90c2e), read as their sign-off netlists and
+extracted parasitics, and were measured by ``make scan-en-arrival`` at commit ebac6b5. The next release's
+run will replace them. Per pin figures are in ``build/checks/scan_en/LEVEL_CORNER/pins.tsv``.
+
 Hand-off views
 --------------
 
