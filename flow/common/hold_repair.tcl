@@ -20,4 +20,51 @@ proc repair_setup_then_hold {} {
   if {[llength $::hold_cells] > 0} {
     set_dont_use $::hold_cells
   }
+  trim_hold_buffers
+}
+
+# take back hold buffers that a path can spare
+# The repair pads some input paths far past the margin: in the partition, the DAC core side inputs
+# went from 3 ps short to 87 ps over at FF in one call, which their setup at SS could not afford
+# (run record Release 1.2). A buffer goes when the worst hold slack through it, over both corners,
+# exceeds the margin by its own delay and a cushion. One buffer per endpoint goes in a round, since
+# the buffers of one path share its slack, and the rounds go on until none can go.
+proc trim_hold_buffers {} {
+  set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+  set cushion 3.0
+  set removed 0
+  for {set round 1} {$round <= 40} {incr round} {
+    set ends [dict create]
+    set names {}
+    foreach inst [get_cells -quiet hold*] {
+      set name [get_full_name $inst]
+      set input [get_pins -quiet $name/A]
+      set output [get_pins -quiet $name/Y]
+      if {[llength $input] != 1 || [llength $output] != 1} {
+        continue
+      }
+      set path [find_timing_paths -through $output -path_delay min -group_path_count 1]
+      if {[llength $path] == 0} {
+        continue
+      }
+      set slack [get_property $path slack]
+      set end [get_full_name [get_property $path endpoint]]
+      if {[dict exists $ends $end]} {
+        continue
+      }
+      set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+        [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      if {$slack - $margin > $delay + $cushion} {
+        dict set ends $end 1
+        lappend names $name
+      }
+    }
+    if {[llength $names] == 0} {
+      break
+    }
+    remove_buffers {*}$names
+    incr removed [llength $names]
+    puts "hold trim: round $round took back [llength $names] hold buffers"
+  }
+  puts "hold trim: $removed hold buffers taken back"
 }

@@ -148,12 +148,24 @@ proc scan_order_sink_point {sink} {
 # the new order of a chain's flops
 proc scan_order_chain {flops start end} {
   global ::scan_order_bin_ps
-  set leaves [dict create]
   set arrival [dict create]
   foreach inst $flops {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    dict lappend leaves $leaf $inst
     dict set arrival $inst [scan_order_arrival $inst]
+  }
+
+  # end on the flop nearest the scan output
+  # The leaves of least arrival lie near the clock pin, far from the scan output on some chains, and
+  # the wire from there to the port added 50 to 70 ps to the partition's scan outputs. Only the last
+  # link then runs against the tree, which costs at most a hold buffer.
+  set tail_flop [lindex $flops [scan_order_nearest $end [lmap inst $flops {list [scan_order_centre $inst] $inst}]]]
+  set leaves [dict create]
+  foreach inst $flops {
+    if {$inst ne $tail_flop || [llength $flops] == 1} {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+  }
+  if {[llength $flops] == 1} {
+    set tail_flop ""
   }
   set keyed {}
   dict for {leaf insts} $leaves {
@@ -187,20 +199,24 @@ proc scan_order_chain {flops start end} {
   }
   lappend bins $current
 
-  # The last bin is walked from the scan output back, so that the chain ends next to its port, as the
+  # The last bin is walked back from the end flop, so that the chain ends next to its port, as the
   # chain stitched by location did: the port's timing through a hardened partition is tight.
   set order {}
   set point $start
   set last [expr {[llength $bins] - 1}]
+  set tail_point [expr {$tail_flop eq "" ? $end : [scan_order_centre $tail_flop]}]
   for {set index 0} {$index <= $last} {incr index} {
     if {$index == $last} {
-      set tail_order [scan_order_walk [lindex $bins $index] $end]
+      set tail_order [scan_order_walk [lindex $bins $index] $tail_point]
       lappend order {*}[lreverse $tail_order]
     } else {
       set walked [scan_order_walk [lindex $bins $index] $point]
       lappend order {*}$walked
       set point [scan_order_centre [lindex $walked end]]
     }
+  }
+  if {$tail_flop ne ""} {
+    lappend order $tail_flop
   }
   return [list $order [dict size $leaves] [llength $bins] $arrival]
 }
