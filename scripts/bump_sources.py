@@ -76,7 +76,12 @@ def main():
     pairs = [(a + b) / 2 for a, b in zip(straps[first], straps[second])]
     pair_pitch = pairs[1] - pairs[0]
     step = max(1, round(args.column_pitch / pair_pitch))
-    columns = pairs[::step]
+
+    # take the phase of the columns that centres them on the die, as the rows are
+    centre = (die[0] + die[2]) / 2
+    columns = min((pairs[phase::step] for phase in range(step)),
+                  key=lambda picked: (abs((picked[0] + picked[-1]) / 2 - centre), -len(picked)))
+    print("# bump columns at x = %.3f to %.3f um, every %.1f um" % (columns[0], columns[-1], step * pair_pitch))
 
     sources = {first: [], second: []}
     half = args.pad / 2

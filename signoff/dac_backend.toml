@@ -16,11 +16,11 @@ output_ns = [0.0, 0.5]
 
 # supply feed points under the chip's bumps on M9, as the integration notes give them
 # Written by scripts/bump_sources.py --def build/dac_backend/final/dac_backend.def --column-pitch 36
-# --row-pitch 35 (the rows centred on the die); make bump-sources compares them with the routed DEF
+# --row-pitch 35 (rows and columns centred on the die); make bump-sources compares them with the routed DEF
 [power]
 # 80 bumps, VDD and VSS alternating, a 16.0 um pad each, 5 feed points on each M9 strap under a pad
-sources.VDD = [["M9", 13.840, 7.570], ["M9", 13.840, 10.770], ["M9", 13.840, 13.970], ["M9", 13.840, 17.170], ["M9", 13.840, 20.370], ["M9", 78.640, 7.570], ["M9", 78.640, 10.770], ["M9", 78.640, 13.970], ["M9", 78.640, 17.170], ["M9", 78.640, 20.370], ["M9", 85.840, 7.570], ["M9", 85.840, 10.770], ["M9", 85.840, 13.970], ["M9", 85.840, 17.170], ["M9", 85.840, 20.370], ["M9", 150.640, 7.570], ["M9", 150.640, 10.770], ["M9", 150.640, 13.970], ["M9", 150.640, 17.170], ["M9", 150.640, 20.370], ["M9", 157.840, 7.570], ["M9", 157.840, 10.770], ["M9", 157.840, 13.970], ["M9", 157.840, 17.170], ["M9", 157.840, 20.370], ["M9", 222.640, 7.570], ["M9", 222.640, 10.770], ["M9", 222.640, 13.970], ["M9", 222.640, 17.170], ["M9", 222.640, 20.370], ["M9", 229.840, 7.570], ["M9", 229.840, 10.770], ["M9", 229.840, 13.970], ["M9", 229.840, 17.170], ["M9", 229.840, 20.370], ["M9", 294.640, 7.570], ["M9", 294.640, 10.770], ["M9", 294.640, 13.970], ["M9", 294.640, 17.170], ["M9", 294.640, 20.370], ["M9", 301.840, 7.570], ["M9", 301.840, 10.770], ["M9", 301.840, 13.970], ["M9", 301.840, 17.170], ["M9", 301.840, 20.370], ["M9", 366.640, 7.570], ["M9", 366.640, 10.770], ["M9", 366.640, 13.970], ["M9", 366.640, 17.170], ["M9", 366.640, 20.370], ["M9", 373.840, 7.570], ["M9", 373.840, 10.770], ["M9", 373.840, 13.970], ["M9", 373.840, 17.170], ["M9", 373.840, 20.370], ["M9", 438.640, 7.570], ["M9", 438.640, 10.770], ["M9", 438.640, 13.970], ["M9", 438.640, 17.170], ["M9", 438.640, 20.370], ["M9", 445.840, 7.570], ["M9", 445.840, 10.770], ["M9", 445.840, 13.970], ["M9", 445.840, 17.170], ["M9", 445.840, 20.370], ["M9", 510.640, 7.570], ["M9", 510.640, 10.770], ["M9", 510.640, 13.970], ["M9", 510.640, 17.170], ["M9", 510.640, 20.370], ["M9", 517.840, 7.570], ["M9", 517.840, 10.770], ["M9", 517.840, 13.970], ["M9", 517.840, 17.170], ["M9", 517.840, 20.370], ["M9", 42.640, 42.570], ["M9", 42.640, 45.770], ["M9", 42.640, 48.970], ["M9", 42.640, 52.170], ["M9", 42.640, 55.370], ["M9", 49.840, 42.570], ["M9", 49.840, 45.770], ["M9", 49.840, 48.970], ["M9", 49.840, 52.170], ["M9", 49.840, 55.370], ["M9", 114.640, 42.570], ["M9", 114.640, 45.770], ["M9", 114.640, 48.970], ["M9", 114.640, 52.170], ["M9", 114.640, 55.370], ["M9", 121.840, 42.570], ["M9", 121.840, 45.770], ["M9", 121.840, 48.970], ["M9", 121.840, 52.170], ["M9", 121.840, 55.370], ["M9", 186.640, 42.570], ["M9", 186.640, 45.770], ["M9", 186.640, 48.970], ["M9", 186.640, 52.170], ["M9", 186.640, 55.370], ["M9", 193.840, 42.570], ["M9", 193.840, 45.770], ["M9", 193.840, 48.970], ["M9", 193.840, 52.170], ["M9", 193.840, 55.370], ["M9", 258.640, 42.570], ["M9", 258.640, 45.770], ["M9", 258.640, 48.970], ["M9", 258.640, 52.170], ["M9", 258.640, 55.370], ["M9", 265.840, 42.570], ["M9", 265.840, 45.770], ["M9", 265.840, 48.970], ["M9", 265.840, 52.170], ["M9", 265.840, 55.370], ["M9", 330.640, 42.570], ["M9", 330.640, 45.770], ["M9", 330.640, 48.970], ["M9", 330.640, 52.170], ["M9", 330.640, 55.370], ["M9", 337.840, 42.570], ["M9", 337.840, 45.770], ["M9", 337.840, 48.970], ["M9", 337.840, 52.170], ["M9", 337.840, 55.370], ["M9", 402.640, 42.570], ["M9", 402.640, 45.770], ["M9", 402.640, 48.970], ["M9", 402.640, 52.170], ["M9", 402.640, 55.370], ["M9", 409.840, 42.570], ["M9", 409.840, 45.770], ["M9", 409.840, 48.970], ["M9", 409.840, 52.170], ["M9", 409.840, 55.370], ["M9", 474.640, 42.570], ["M9", 474.640, 45.770], ["M9", 474.640, 48.970], ["M9", 474.640, 52.170], ["M9", 474.640, 55.370], ["M9", 481.840, 42.570], ["M9", 481.840, 45.770], ["M9", 481.840, 48.970], ["M9", 481.840, 52.170], ["M9", 481.840, 55.370], ["M9", 546.640, 42.570], ["M9", 546.640, 45.770], ["M9", 546.640, 48.970], ["M9", 546.640, 52.170], ["M9", 546.640, 55.370], ["M9", 553.840, 42.570], ["M9", 553.840, 45.770], ["M9", 553.840, 48.970], ["M9", 553.840, 52.170], ["M9", 553.840, 55.370], ["M9", 13.840, 77.570], ["M9", 13.840, 80.770], ["M9", 13.840, 83.970], ["M9", 13.840, 87.170], ["M9", 13.840, 90.370], ["M9", 78.640, 77.570], ["M9", 78.640, 80.770], ["M9", 78.640, 83.970], ["M9", 78.640, 87.170], ["M9", 78.640, 90.370], ["M9", 85.840, 77.570], ["M9", 85.840, 80.770], ["M9", 85.840, 83.970], ["M9", 85.840, 87.170], ["M9", 85.840, 90.370], ["M9", 150.640, 77.570], ["M9", 150.640, 80.770], ["M9", 150.640, 83.970], ["M9", 150.640, 87.170], ["M9", 150.640, 90.370], ["M9", 157.840, 77.570], ["M9", 157.840, 80.770], ["M9", 157.840, 83.970], ["M9", 157.840, 87.170], ["M9", 157.840, 90.370], ["M9", 222.640, 77.570], ["M9", 222.640, 80.770], ["M9", 222.640, 83.970], ["M9", 222.640, 87.170], ["M9", 222.640, 90.370], ["M9", 229.840, 77.570], ["M9", 229.840, 80.770], ["M9", 229.840, 83.970], ["M9", 229.840, 87.170], ["M9", 229.840, 90.370], ["M9", 294.640, 77.570], ["M9", 294.640, 80.770], ["M9", 294.640, 83.970], ["M9", 294.640, 87.170], ["M9", 294.640, 90.370], ["M9", 301.840, 77.570], ["M9", 301.840, 80.770], ["M9", 301.840, 83.970], ["M9", 301.840, 87.170], ["M9", 301.840, 90.370], ["M9", 366.640, 77.570], ["M9", 366.640, 80.770], ["M9", 366.640, 83.970], ["M9", 366.640, 87.170], ["M9", 366.640, 90.370], ["M9", 373.840, 77.570], ["M9", 373.840, 80.770], ["M9", 373.840, 83.970], ["M9", 373.840, 87.170], ["M9", 373.840, 90.370], ["M9", 438.640, 77.570], ["M9", 438.640, 80.770], ["M9", 438.640, 83.970], ["M9", 438.640, 87.170], ["M9", 438.640, 90.370], ["M9", 445.840, 77.570], ["M9", 445.840, 80.770], ["M9", 445.840, 83.970], ["M9", 445.840, 87.170], ["M9", 445.840, 90.370], ["M9", 510.640, 77.570], ["M9", 510.640, 80.770], ["M9", 510.640, 83.970], ["M9", 510.640, 87.170], ["M9", 510.640, 90.370], ["M9", 517.840, 77.570], ["M9", 517.840, 80.770], ["M9", 517.840, 83.970], ["M9", 517.840, 87.170], ["M9", 517.840, 90.370], ["M9", 42.640, 112.570], ["M9", 42.640, 115.770], ["M9", 42.640, 118.970], ["M9", 42.640, 122.170], ["M9", 42.640, 125.370], ["M9", 49.840, 112.570], ["M9", 49.840, 115.770], ["M9", 49.840, 118.970], ["M9", 49.840, 122.170], ["M9", 49.840, 125.370], ["M9", 114.640, 112.570], ["M9", 114.640, 115.770], ["M9", 114.640, 118.970], ["M9", 114.640, 122.170], ["M9", 114.640, 125.370], ["M9", 121.840, 112.570], ["M9", 121.840, 115.770], ["M9", 121.840, 118.970], ["M9", 121.840, 122.170], ["M9", 121.840, 125.370], ["M9", 186.640, 112.570], ["M9", 186.640, 115.770], ["M9", 186.640, 118.970], ["M9", 186.640, 122.170], ["M9", 186.640, 125.370], ["M9", 193.840, 112.570], ["M9", 193.840, 115.770], ["M9", 193.840, 118.970], ["M9", 193.840, 122.170], ["M9", 193.840, 125.370], ["M9", 258.640, 112.570], ["M9", 258.640, 115.770], ["M9", 258.640, 118.970], ["M9", 258.640, 122.170], ["M9", 258.640, 125.370], ["M9", 265.840, 112.570], ["M9", 265.840, 115.770], ["M9", 265.840, 118.970], ["M9", 265.840, 122.170], ["M9", 265.840, 125.370], ["M9", 330.640, 112.570], ["M9", 330.640, 115.770], ["M9", 330.640, 118.970], ["M9", 330.640, 122.170], ["M9", 330.640, 125.370], ["M9", 337.840, 112.570], ["M9", 337.840, 115.770], ["M9", 337.840, 118.970], ["M9", 337.840, 122.170], ["M9", 337.840, 125.370], ["M9", 402.640, 112.570], ["M9", 402.640, 115.770], ["M9", 402.640, 118.970], ["M9", 402.640, 122.170], ["M9", 402.640, 125.370], ["M9", 409.840, 112.570], ["M9", 409.840, 115.770], ["M9", 409.840, 118.970], ["M9", 409.840, 122.170], ["M9", 409.840, 125.370], ["M9", 474.640, 112.570], ["M9", 474.640, 115.770], ["M9", 474.640, 118.970], ["M9", 474.640, 122.170], ["M9", 474.640, 125.370], ["M9", 481.840, 112.570], ["M9", 481.840, 115.770], ["M9", 481.840, 118.970], ["M9", 481.840, 122.170], ["M9", 481.840, 125.370], ["M9", 546.640, 112.570], ["M9", 546.640, 115.770], ["M9", 546.640, 118.970], ["M9", 546.640, 122.170], ["M9", 546.640, 125.370], ["M9", 553.840, 112.570], ["M9", 553.840, 115.770], ["M9", 553.840, 118.970], ["M9", 553.840, 122.170], ["M9", 553.840, 125.370], ["M9", 13.840, 147.570], ["M9", 13.840, 150.770], ["M9", 13.840, 153.970], ["M9", 13.840, 157.170], ["M9", 13.840, 160.370], ["M9", 78.640, 147.570], ["M9", 78.640, 150.770], ["M9", 78.640, 153.970], ["M9", 78.640, 157.170], ["M9", 78.640, 160.370], ["M9", 85.840, 147.570], ["M9", 85.840, 150.770], ["M9", 85.840, 153.970], ["M9", 85.840, 157.170], ["M9", 85.840, 160.370], ["M9", 150.640, 147.570], ["M9", 150.640, 150.770], ["M9", 150.640, 153.970], ["M9", 150.640, 157.170], ["M9", 150.640, 160.370], ["M9", 157.840, 147.570], ["M9", 157.840, 150.770], ["M9", 157.840, 153.970], ["M9", 157.840, 157.170], ["M9", 157.840, 160.370], ["M9", 222.640, 147.570], ["M9", 222.640, 150.770], ["M9", 222.640, 153.970], ["M9", 222.640, 157.170], ["M9", 222.640, 160.370], ["M9", 229.840, 147.570], ["M9", 229.840, 150.770], ["M9", 229.840, 153.970], ["M9", 229.840, 157.170], ["M9", 229.840, 160.370], ["M9", 294.640, 147.570], ["M9", 294.640, 150.770], ["M9", 294.640, 153.970], ["M9", 294.640, 157.170], ["M9", 294.640, 160.370], ["M9", 301.840, 147.570], ["M9", 301.840, 150.770], ["M9", 301.840, 153.970], ["M9", 301.840, 157.170], ["M9", 301.840, 160.370], ["M9", 366.640, 147.570], ["M9", 366.640, 150.770], ["M9", 366.640, 153.970], ["M9", 366.640, 157.170], ["M9", 366.640, 160.370], ["M9", 373.840, 147.570], ["M9", 373.840, 150.770], ["M9", 373.840, 153.970], ["M9", 373.840, 157.170], ["M9", 373.840, 160.370], ["M9", 438.640, 147.570], ["M9", 438.640, 150.770], ["M9", 438.640, 153.970], ["M9", 438.640, 157.170], ["M9", 438.640, 160.370], ["M9", 445.840, 147.570], ["M9", 445.840, 150.770], ["M9", 445.840, 153.970], ["M9", 445.840, 157.170], ["M9", 445.840, 160.370], ["M9", 510.640, 147.570], ["M9", 510.640, 150.770], ["M9", 510.640, 153.970], ["M9", 510.640, 157.170], ["M9", 510.640, 160.370], ["M9", 517.840, 147.570], ["M9", 517.840, 150.770], ["M9", 517.840, 153.970], ["M9", 517.840, 157.170], ["M9", 517.840, 160.370]]
-sources.VSS = [["M9", 46.640, 7.570], ["M9", 46.640, 10.770], ["M9", 46.640, 13.970], ["M9", 46.640, 17.170], ["M9", 46.640, 20.370], ["M9", 53.840, 7.570], ["M9", 53.840, 10.770], ["M9", 53.840, 13.970], ["M9", 53.840, 17.170], ["M9", 53.840, 20.370], ["M9", 118.640, 7.570], ["M9", 118.640, 10.770], ["M9", 118.640, 13.970], ["M9", 118.640, 17.170], ["M9", 118.640, 20.370], ["M9", 125.840, 7.570], ["M9", 125.840, 10.770], ["M9", 125.840, 13.970], ["M9", 125.840, 17.170], ["M9", 125.840, 20.370], ["M9", 190.640, 7.570], ["M9", 190.640, 10.770], ["M9", 190.640, 13.970], ["M9", 190.640, 17.170], ["M9", 190.640, 20.370], ["M9", 197.840, 7.570], ["M9", 197.840, 10.770], ["M9", 197.840, 13.970], ["M9", 197.840, 17.170], ["M9", 197.840, 20.370], ["M9", 262.640, 7.570], ["M9", 262.640, 10.770], ["M9", 262.640, 13.970], ["M9", 262.640, 17.170], ["M9", 262.640, 20.370], ["M9", 269.840, 7.570], ["M9", 269.840, 10.770], ["M9", 269.840, 13.970], ["M9", 269.840, 17.170], ["M9", 269.840, 20.370], ["M9", 334.640, 7.570], ["M9", 334.640, 10.770], ["M9", 334.640, 13.970], ["M9", 334.640, 17.170], ["M9", 334.640, 20.370], ["M9", 341.840, 7.570], ["M9", 341.840, 10.770], ["M9", 341.840, 13.970], ["M9", 341.840, 17.170], ["M9", 341.840, 20.370], ["M9", 406.640, 7.570], ["M9", 406.640, 10.770], ["M9", 406.640, 13.970], ["M9", 406.640, 17.170], ["M9", 406.640, 20.370], ["M9", 413.840, 7.570], ["M9", 413.840, 10.770], ["M9", 413.840, 13.970], ["M9", 413.840, 17.170], ["M9", 413.840, 20.370], ["M9", 478.640, 7.570], ["M9", 478.640, 10.770], ["M9", 478.640, 13.970], ["M9", 478.640, 17.170], ["M9", 478.640, 20.370], ["M9", 485.840, 7.570], ["M9", 485.840, 10.770], ["M9", 485.840, 13.970], ["M9", 485.840, 17.170], ["M9", 485.840, 20.370], ["M9", 550.640, 7.570], ["M9", 550.640, 10.770], ["M9", 550.640, 13.970], ["M9", 550.640, 17.170], ["M9", 550.640, 20.370], ["M9", 557.840, 7.570], ["M9", 557.840, 10.770], ["M9", 557.840, 13.970], ["M9", 557.840, 17.170], ["M9", 557.840, 20.370], ["M9", 10.640, 42.570], ["M9", 10.640, 45.770], ["M9", 10.640, 48.970], ["M9", 10.640, 52.170], ["M9", 10.640, 55.370], ["M9", 17.840, 42.570], ["M9", 17.840, 45.770], ["M9", 17.840, 48.970], ["M9", 17.840, 52.170], ["M9", 17.840, 55.370], ["M9", 82.640, 42.570], ["M9", 82.640, 45.770], ["M9", 82.640, 48.970], ["M9", 82.640, 52.170], ["M9", 82.640, 55.370], ["M9", 89.840, 42.570], ["M9", 89.840, 45.770], ["M9", 89.840, 48.970], ["M9", 89.840, 52.170], ["M9", 89.840, 55.370], ["M9", 154.640, 42.570], ["M9", 154.640, 45.770], ["M9", 154.640, 48.970], ["M9", 154.640, 52.170], ["M9", 154.640, 55.370], ["M9", 161.840, 42.570], ["M9", 161.840, 45.770], ["M9", 161.840, 48.970], ["M9", 161.840, 52.170], ["M9", 161.840, 55.370], ["M9", 226.640, 42.570], ["M9", 226.640, 45.770], ["M9", 226.640, 48.970], ["M9", 226.640, 52.170], ["M9", 226.640, 55.370], ["M9", 233.840, 42.570], ["M9", 233.840, 45.770], ["M9", 233.840, 48.970], ["M9", 233.840, 52.170], ["M9", 233.840, 55.370], ["M9", 298.640, 42.570], ["M9", 298.640, 45.770], ["M9", 298.640, 48.970], ["M9", 298.640, 52.170], ["M9", 298.640, 55.370], ["M9", 305.840, 42.570], ["M9", 305.840, 45.770], ["M9", 305.840, 48.970], ["M9", 305.840, 52.170], ["M9", 305.840, 55.370], ["M9", 370.640, 42.570], ["M9", 370.640, 45.770], ["M9", 370.640, 48.970], ["M9", 370.640, 52.170], ["M9", 370.640, 55.370], ["M9", 377.840, 42.570], ["M9", 377.840, 45.770], ["M9", 377.840, 48.970], ["M9", 377.840, 52.170], ["M9", 377.840, 55.370], ["M9", 442.640, 42.570], ["M9", 442.640, 45.770], ["M9", 442.640, 48.970], ["M9", 442.640, 52.170], ["M9", 442.640, 55.370], ["M9", 449.840, 42.570], ["M9", 449.840, 45.770], ["M9", 449.840, 48.970], ["M9", 449.840, 52.170], ["M9", 449.840, 55.370], ["M9", 514.640, 42.570], ["M9", 514.640, 45.770], ["M9", 514.640, 48.970], ["M9", 514.640, 52.170], ["M9", 514.640, 55.370], ["M9", 521.840, 42.570], ["M9", 521.840, 45.770], ["M9", 521.840, 48.970], ["M9", 521.840, 52.170], ["M9", 521.840, 55.370], ["M9", 46.640, 77.570], ["M9", 46.640, 80.770], ["M9", 46.640, 83.970], ["M9", 46.640, 87.170], ["M9", 46.640, 90.370], ["M9", 53.840, 77.570], ["M9", 53.840, 80.770], ["M9", 53.840, 83.970], ["M9", 53.840, 87.170], ["M9", 53.840, 90.370], ["M9", 118.640, 77.570], ["M9", 118.640, 80.770], ["M9", 118.640, 83.970], ["M9", 118.640, 87.170], ["M9", 118.640, 90.370], ["M9", 125.840, 77.570], ["M9", 125.840, 80.770], ["M9", 125.840, 83.970], ["M9", 125.840, 87.170], ["M9", 125.840, 90.370], ["M9", 190.640, 77.570], ["M9", 190.640, 80.770], ["M9", 190.640, 83.970], ["M9", 190.640, 87.170], ["M9", 190.640, 90.370], ["M9", 197.840, 77.570], ["M9", 197.840, 80.770], ["M9", 197.840, 83.970], ["M9", 197.840, 87.170], ["M9", 197.840, 90.370], ["M9", 262.640, 77.570], ["M9", 262.640, 80.770], ["M9", 262.640, 83.970], ["M9", 262.640, 87.170], ["M9", 262.640, 90.370], ["M9", 269.840, 77.570], ["M9", 269.840, 80.770], ["M9", 269.840, 83.970], ["M9", 269.840, 87.170], ["M9", 269.840, 90.370], ["M9", 334.640, 77.570], ["M9", 334.640, 80.770], ["M9", 334.640, 83.970], ["M9", 334.640, 87.170], ["M9", 334.640, 90.370], ["M9", 341.840, 77.570], ["M9", 341.840, 80.770], ["M9", 341.840, 83.970], ["M9", 341.840, 87.170], ["M9", 341.840, 90.370], ["M9", 406.640, 77.570], ["M9", 406.640, 80.770], ["M9", 406.640, 83.970], ["M9", 406.640, 87.170], ["M9", 406.640, 90.370], ["M9", 413.840, 77.570], ["M9", 413.840, 80.770], ["M9", 413.840, 83.970], ["M9", 413.840, 87.170], ["M9", 413.840, 90.370], ["M9", 478.640, 77.570], ["M9", 478.640, 80.770], ["M9", 478.640, 83.970], ["M9", 478.640, 87.170], ["M9", 478.640, 90.370], ["M9", 485.840, 77.570], ["M9", 485.840, 80.770], ["M9", 485.840, 83.970], ["M9", 485.840, 87.170], ["M9", 485.840, 90.370], ["M9", 550.640, 77.570], ["M9", 550.640, 80.770], ["M9", 550.640, 83.970], ["M9", 550.640, 87.170], ["M9", 550.640, 90.370], ["M9", 557.840, 77.570], ["M9", 557.840, 80.770], ["M9", 557.840, 83.970], ["M9", 557.840, 87.170], ["M9", 557.840, 90.370], ["M9", 10.640, 112.570], ["M9", 10.640, 115.770], ["M9", 10.640, 118.970], ["M9", 10.640, 122.170], ["M9", 10.640, 125.370], ["M9", 17.840, 112.570], ["M9", 17.840, 115.770], ["M9", 17.840, 118.970], ["M9", 17.840, 122.170], ["M9", 17.840, 125.370], ["M9", 82.640, 112.570], ["M9", 82.640, 115.770], ["M9", 82.640, 118.970], ["M9", 82.640, 122.170], ["M9", 82.640, 125.370], ["M9", 89.840, 112.570], ["M9", 89.840, 115.770], ["M9", 89.840, 118.970], ["M9", 89.840, 122.170], ["M9", 89.840, 125.370], ["M9", 154.640, 112.570], ["M9", 154.640, 115.770], ["M9", 154.640, 118.970], ["M9", 154.640, 122.170], ["M9", 154.640, 125.370], ["M9", 161.840, 112.570], ["M9", 161.840, 115.770], ["M9", 161.840, 118.970], ["M9", 161.840, 122.170], ["M9", 161.840, 125.370], ["M9", 226.640, 112.570], ["M9", 226.640, 115.770], ["M9", 226.640, 118.970], ["M9", 226.640, 122.170], ["M9", 226.640, 125.370], ["M9", 233.840, 112.570], ["M9", 233.840, 115.770], ["M9", 233.840, 118.970], ["M9", 233.840, 122.170], ["M9", 233.840, 125.370], ["M9", 298.640, 112.570], ["M9", 298.640, 115.770], ["M9", 298.640, 118.970], ["M9", 298.640, 122.170], ["M9", 298.640, 125.370], ["M9", 305.840, 112.570], ["M9", 305.840, 115.770], ["M9", 305.840, 118.970], ["M9", 305.840, 122.170], ["M9", 305.840, 125.370], ["M9", 370.640, 112.570], ["M9", 370.640, 115.770], ["M9", 370.640, 118.970], ["M9", 370.640, 122.170], ["M9", 370.640, 125.370], ["M9", 377.840, 112.570], ["M9", 377.840, 115.770], ["M9", 377.840, 118.970], ["M9", 377.840, 122.170], ["M9", 377.840, 125.370], ["M9", 442.640, 112.570], ["M9", 442.640, 115.770], ["M9", 442.640, 118.970], ["M9", 442.640, 122.170], ["M9", 442.640, 125.370], ["M9", 449.840, 112.570], ["M9", 449.840, 115.770], ["M9", 449.840, 118.970], ["M9", 449.840, 122.170], ["M9", 449.840, 125.370], ["M9", 514.640, 112.570], ["M9", 514.640, 115.770], ["M9", 514.640, 118.970], ["M9", 514.640, 122.170], ["M9", 514.640, 125.370], ["M9", 521.840, 112.570], ["M9", 521.840, 115.770], ["M9", 521.840, 118.970], ["M9", 521.840, 122.170], ["M9", 521.840, 125.370], ["M9", 46.640, 147.570], ["M9", 46.640, 150.770], ["M9", 46.640, 153.970], ["M9", 46.640, 157.170], ["M9", 46.640, 160.370], ["M9", 53.840, 147.570], ["M9", 53.840, 150.770], ["M9", 53.840, 153.970], ["M9", 53.840, 157.170], ["M9", 53.840, 160.370], ["M9", 118.640, 147.570], ["M9", 118.640, 150.770], ["M9", 118.640, 153.970], ["M9", 118.640, 157.170], ["M9", 118.640, 160.370], ["M9", 125.840, 147.570], ["M9", 125.840, 150.770], ["M9", 125.840, 153.970], ["M9", 125.840, 157.170], ["M9", 125.840, 160.370], ["M9", 190.640, 147.570], ["M9", 190.640, 150.770], ["M9", 190.640, 153.970], ["M9", 190.640, 157.170], ["M9", 190.640, 160.370], ["M9", 197.840, 147.570], ["M9", 197.840, 150.770], ["M9", 197.840, 153.970], ["M9", 197.840, 157.170], ["M9", 197.840, 160.370], ["M9", 262.640, 147.570], ["M9", 262.640, 150.770], ["M9", 262.640, 153.970], ["M9", 262.640, 157.170], ["M9", 262.640, 160.370], ["M9", 269.840, 147.570], ["M9", 269.840, 150.770], ["M9", 269.840, 153.970], ["M9", 269.840, 157.170], ["M9", 269.840, 160.370], ["M9", 334.640, 147.570], ["M9", 334.640, 150.770], ["M9", 334.640, 153.970], ["M9", 334.640, 157.170], ["M9", 334.640, 160.370], ["M9", 341.840, 147.570], ["M9", 341.840, 150.770], ["M9", 341.840, 153.970], ["M9", 341.840, 157.170], ["M9", 341.840, 160.370], ["M9", 406.640, 147.570], ["M9", 406.640, 150.770], ["M9", 406.640, 153.970], ["M9", 406.640, 157.170], ["M9", 406.640, 160.370], ["M9", 413.840, 147.570], ["M9", 413.840, 150.770], ["M9", 413.840, 153.970], ["M9", 413.840, 157.170], ["M9", 413.840, 160.370], ["M9", 478.640, 147.570], ["M9", 478.640, 150.770], ["M9", 478.640, 153.970], ["M9", 478.640, 157.170], ["M9", 478.640, 160.370], ["M9", 485.840, 147.570], ["M9", 485.840, 150.770], ["M9", 485.840, 153.970], ["M9", 485.840, 157.170], ["M9", 485.840, 160.370], ["M9", 550.640, 147.570], ["M9", 550.640, 150.770], ["M9", 550.640, 153.970], ["M9", 550.640, 157.170], ["M9", 550.640, 160.370], ["M9", 557.840, 147.570], ["M9", 557.840, 150.770], ["M9", 557.840, 153.970], ["M9", 557.840, 157.170], ["M9", 557.840, 160.370]]
+sources.VDD = [["M9", 21.040, 7.570], ["M9", 21.040, 10.770], ["M9", 21.040, 13.970], ["M9", 21.040, 17.170], ["M9", 21.040, 20.370], ["M9", 28.240, 7.570], ["M9", 28.240, 10.770], ["M9", 28.240, 13.970], ["M9", 28.240, 17.170], ["M9", 28.240, 20.370], ["M9", 93.040, 7.570], ["M9", 93.040, 10.770], ["M9", 93.040, 13.970], ["M9", 93.040, 17.170], ["M9", 93.040, 20.370], ["M9", 100.240, 7.570], ["M9", 100.240, 10.770], ["M9", 100.240, 13.970], ["M9", 100.240, 17.170], ["M9", 100.240, 20.370], ["M9", 165.040, 7.570], ["M9", 165.040, 10.770], ["M9", 165.040, 13.970], ["M9", 165.040, 17.170], ["M9", 165.040, 20.370], ["M9", 172.240, 7.570], ["M9", 172.240, 10.770], ["M9", 172.240, 13.970], ["M9", 172.240, 17.170], ["M9", 172.240, 20.370], ["M9", 237.040, 7.570], ["M9", 237.040, 10.770], ["M9", 237.040, 13.970], ["M9", 237.040, 17.170], ["M9", 237.040, 20.370], ["M9", 244.240, 7.570], ["M9", 244.240, 10.770], ["M9", 244.240, 13.970], ["M9", 244.240, 17.170], ["M9", 244.240, 20.370], ["M9", 309.040, 7.570], ["M9", 309.040, 10.770], ["M9", 309.040, 13.970], ["M9", 309.040, 17.170], ["M9", 309.040, 20.370], ["M9", 316.240, 7.570], ["M9", 316.240, 10.770], ["M9", 316.240, 13.970], ["M9", 316.240, 17.170], ["M9", 316.240, 20.370], ["M9", 381.040, 7.570], ["M9", 381.040, 10.770], ["M9", 381.040, 13.970], ["M9", 381.040, 17.170], ["M9", 381.040, 20.370], ["M9", 388.240, 7.570], ["M9", 388.240, 10.770], ["M9", 388.240, 13.970], ["M9", 388.240, 17.170], ["M9", 388.240, 20.370], ["M9", 453.040, 7.570], ["M9", 453.040, 10.770], ["M9", 453.040, 13.970], ["M9", 453.040, 17.170], ["M9", 453.040, 20.370], ["M9", 460.240, 7.570], ["M9", 460.240, 10.770], ["M9", 460.240, 13.970], ["M9", 460.240, 17.170], ["M9", 460.240, 20.370], ["M9", 525.040, 7.570], ["M9", 525.040, 10.770], ["M9", 525.040, 13.970], ["M9", 525.040, 17.170], ["M9", 525.040, 20.370], ["M9", 532.240, 7.570], ["M9", 532.240, 10.770], ["M9", 532.240, 13.970], ["M9", 532.240, 17.170], ["M9", 532.240, 20.370], ["M9", 57.040, 42.570], ["M9", 57.040, 45.770], ["M9", 57.040, 48.970], ["M9", 57.040, 52.170], ["M9", 57.040, 55.370], ["M9", 64.240, 42.570], ["M9", 64.240, 45.770], ["M9", 64.240, 48.970], ["M9", 64.240, 52.170], ["M9", 64.240, 55.370], ["M9", 129.040, 42.570], ["M9", 129.040, 45.770], ["M9", 129.040, 48.970], ["M9", 129.040, 52.170], ["M9", 129.040, 55.370], ["M9", 136.240, 42.570], ["M9", 136.240, 45.770], ["M9", 136.240, 48.970], ["M9", 136.240, 52.170], ["M9", 136.240, 55.370], ["M9", 201.040, 42.570], ["M9", 201.040, 45.770], ["M9", 201.040, 48.970], ["M9", 201.040, 52.170], ["M9", 201.040, 55.370], ["M9", 208.240, 42.570], ["M9", 208.240, 45.770], ["M9", 208.240, 48.970], ["M9", 208.240, 52.170], ["M9", 208.240, 55.370], ["M9", 273.040, 42.570], ["M9", 273.040, 45.770], ["M9", 273.040, 48.970], ["M9", 273.040, 52.170], ["M9", 273.040, 55.370], ["M9", 280.240, 42.570], ["M9", 280.240, 45.770], ["M9", 280.240, 48.970], ["M9", 280.240, 52.170], ["M9", 280.240, 55.370], ["M9", 345.040, 42.570], ["M9", 345.040, 45.770], ["M9", 345.040, 48.970], ["M9", 345.040, 52.170], ["M9", 345.040, 55.370], ["M9", 352.240, 42.570], ["M9", 352.240, 45.770], ["M9", 352.240, 48.970], ["M9", 352.240, 52.170], ["M9", 352.240, 55.370], ["M9", 417.040, 42.570], ["M9", 417.040, 45.770], ["M9", 417.040, 48.970], ["M9", 417.040, 52.170], ["M9", 417.040, 55.370], ["M9", 424.240, 42.570], ["M9", 424.240, 45.770], ["M9", 424.240, 48.970], ["M9", 424.240, 52.170], ["M9", 424.240, 55.370], ["M9", 489.040, 42.570], ["M9", 489.040, 45.770], ["M9", 489.040, 48.970], ["M9", 489.040, 52.170], ["M9", 489.040, 55.370], ["M9", 496.240, 42.570], ["M9", 496.240, 45.770], ["M9", 496.240, 48.970], ["M9", 496.240, 52.170], ["M9", 496.240, 55.370], ["M9", 561.040, 42.570], ["M9", 561.040, 45.770], ["M9", 561.040, 48.970], ["M9", 561.040, 52.170], ["M9", 561.040, 55.370], ["M9", 568.240, 42.570], ["M9", 568.240, 45.770], ["M9", 568.240, 48.970], ["M9", 568.240, 52.170], ["M9", 568.240, 55.370], ["M9", 21.040, 77.570], ["M9", 21.040, 80.770], ["M9", 21.040, 83.970], ["M9", 21.040, 87.170], ["M9", 21.040, 90.370], ["M9", 28.240, 77.570], ["M9", 28.240, 80.770], ["M9", 28.240, 83.970], ["M9", 28.240, 87.170], ["M9", 28.240, 90.370], ["M9", 93.040, 77.570], ["M9", 93.040, 80.770], ["M9", 93.040, 83.970], ["M9", 93.040, 87.170], ["M9", 93.040, 90.370], ["M9", 100.240, 77.570], ["M9", 100.240, 80.770], ["M9", 100.240, 83.970], ["M9", 100.240, 87.170], ["M9", 100.240, 90.370], ["M9", 165.040, 77.570], ["M9", 165.040, 80.770], ["M9", 165.040, 83.970], ["M9", 165.040, 87.170], ["M9", 165.040, 90.370], ["M9", 172.240, 77.570], ["M9", 172.240, 80.770], ["M9", 172.240, 83.970], ["M9", 172.240, 87.170], ["M9", 172.240, 90.370], ["M9", 237.040, 77.570], ["M9", 237.040, 80.770], ["M9", 237.040, 83.970], ["M9", 237.040, 87.170], ["M9", 237.040, 90.370], ["M9", 244.240, 77.570], ["M9", 244.240, 80.770], ["M9", 244.240, 83.970], ["M9", 244.240, 87.170], ["M9", 244.240, 90.370], ["M9", 309.040, 77.570], ["M9", 309.040, 80.770], ["M9", 309.040, 83.970], ["M9", 309.040, 87.170], ["M9", 309.040, 90.370], ["M9", 316.240, 77.570], ["M9", 316.240, 80.770], ["M9", 316.240, 83.970], ["M9", 316.240, 87.170], ["M9", 316.240, 90.370], ["M9", 381.040, 77.570], ["M9", 381.040, 80.770], ["M9", 381.040, 83.970], ["M9", 381.040, 87.170], ["M9", 381.040, 90.370], ["M9", 388.240, 77.570], ["M9", 388.240, 80.770], ["M9", 388.240, 83.970], ["M9", 388.240, 87.170], ["M9", 388.240, 90.370], ["M9", 453.040, 77.570], ["M9", 453.040, 80.770], ["M9", 453.040, 83.970], ["M9", 453.040, 87.170], ["M9", 453.040, 90.370], ["M9", 460.240, 77.570], ["M9", 460.240, 80.770], ["M9", 460.240, 83.970], ["M9", 460.240, 87.170], ["M9", 460.240, 90.370], ["M9", 525.040, 77.570], ["M9", 525.040, 80.770], ["M9", 525.040, 83.970], ["M9", 525.040, 87.170], ["M9", 525.040, 90.370], ["M9", 532.240, 77.570], ["M9", 532.240, 80.770], ["M9", 532.240, 83.970], ["M9", 532.240, 87.170], ["M9", 532.240, 90.370], ["M9", 57.040, 112.570], ["M9", 57.040, 115.770], ["M9", 57.040, 118.970], ["M9", 57.040, 122.170], ["M9", 57.040, 125.370], ["M9", 64.240, 112.570], ["M9", 64.240, 115.770], ["M9", 64.240, 118.970], ["M9", 64.240, 122.170], ["M9", 64.240, 125.370], ["M9", 129.040, 112.570], ["M9", 129.040, 115.770], ["M9", 129.040, 118.970], ["M9", 129.040, 122.170], ["M9", 129.040, 125.370], ["M9", 136.240, 112.570], ["M9", 136.240, 115.770], ["M9", 136.240, 118.970], ["M9", 136.240, 122.170], ["M9", 136.240, 125.370], ["M9", 201.040, 112.570], ["M9", 201.040, 115.770], ["M9", 201.040, 118.970], ["M9", 201.040, 122.170], ["M9", 201.040, 125.370], ["M9", 208.240, 112.570], ["M9", 208.240, 115.770], ["M9", 208.240, 118.970], ["M9", 208.240, 122.170], ["M9", 208.240, 125.370], ["M9", 273.040, 112.570], ["M9", 273.040, 115.770], ["M9", 273.040, 118.970], ["M9", 273.040, 122.170], ["M9", 273.040, 125.370], ["M9", 280.240, 112.570], ["M9", 280.240, 115.770], ["M9", 280.240, 118.970], ["M9", 280.240, 122.170], ["M9", 280.240, 125.370], ["M9", 345.040, 112.570], ["M9", 345.040, 115.770], ["M9", 345.040, 118.970], ["M9", 345.040, 122.170], ["M9", 345.040, 125.370], ["M9", 352.240, 112.570], ["M9", 352.240, 115.770], ["M9", 352.240, 118.970], ["M9", 352.240, 122.170], ["M9", 352.240, 125.370], ["M9", 417.040, 112.570], ["M9", 417.040, 115.770], ["M9", 417.040, 118.970], ["M9", 417.040, 122.170], ["M9", 417.040, 125.370], ["M9", 424.240, 112.570], ["M9", 424.240, 115.770], ["M9", 424.240, 118.970], ["M9", 424.240, 122.170], ["M9", 424.240, 125.370], ["M9", 489.040, 112.570], ["M9", 489.040, 115.770], ["M9", 489.040, 118.970], ["M9", 489.040, 122.170], ["M9", 489.040, 125.370], ["M9", 496.240, 112.570], ["M9", 496.240, 115.770], ["M9", 496.240, 118.970], ["M9", 496.240, 122.170], ["M9", 496.240, 125.370], ["M9", 561.040, 112.570], ["M9", 561.040, 115.770], ["M9", 561.040, 118.970], ["M9", 561.040, 122.170], ["M9", 561.040, 125.370], ["M9", 568.240, 112.570], ["M9", 568.240, 115.770], ["M9", 568.240, 118.970], ["M9", 568.240, 122.170], ["M9", 568.240, 125.370], ["M9", 21.040, 147.570], ["M9", 21.040, 150.770], ["M9", 21.040, 153.970], ["M9", 21.040, 157.170], ["M9", 21.040, 160.370], ["M9", 28.240, 147.570], ["M9", 28.240, 150.770], ["M9", 28.240, 153.970], ["M9", 28.240, 157.170], ["M9", 28.240, 160.370], ["M9", 93.040, 147.570], ["M9", 93.040, 150.770], ["M9", 93.040, 153.970], ["M9", 93.040, 157.170], ["M9", 93.040, 160.370], ["M9", 100.240, 147.570], ["M9", 100.240, 150.770], ["M9", 100.240, 153.970], ["M9", 100.240, 157.170], ["M9", 100.240, 160.370], ["M9", 165.040, 147.570], ["M9", 165.040, 150.770], ["M9", 165.040, 153.970], ["M9", 165.040, 157.170], ["M9", 165.040, 160.370], ["M9", 172.240, 147.570], ["M9", 172.240, 150.770], ["M9", 172.240, 153.970], ["M9", 172.240, 157.170], ["M9", 172.240, 160.370], ["M9", 237.040, 147.570], ["M9", 237.040, 150.770], ["M9", 237.040, 153.970], ["M9", 237.040, 157.170], ["M9", 237.040, 160.370], ["M9", 244.240, 147.570], ["M9", 244.240, 150.770], ["M9", 244.240, 153.970], ["M9", 244.240, 157.170], ["M9", 244.240, 160.370], ["M9", 309.040, 147.570], ["M9", 309.040, 150.770], ["M9", 309.040, 153.970], ["M9", 309.040, 157.170], ["M9", 309.040, 160.370], ["M9", 316.240, 147.570], ["M9", 316.240, 150.770], ["M9", 316.240, 153.970], ["M9", 316.240, 157.170], ["M9", 316.240, 160.370], ["M9", 381.040, 147.570], ["M9", 381.040, 150.770], ["M9", 381.040, 153.970], ["M9", 381.040, 157.170], ["M9", 381.040, 160.370], ["M9", 388.240, 147.570], ["M9", 388.240, 150.770], ["M9", 388.240, 153.970], ["M9", 388.240, 157.170], ["M9", 388.240, 160.370], ["M9", 453.040, 147.570], ["M9", 453.040, 150.770], ["M9", 453.040, 153.970], ["M9", 453.040, 157.170], ["M9", 453.040, 160.370], ["M9", 460.240, 147.570], ["M9", 460.240, 150.770], ["M9", 460.240, 153.970], ["M9", 460.240, 157.170], ["M9", 460.240, 160.370], ["M9", 525.040, 147.570], ["M9", 525.040, 150.770], ["M9", 525.040, 153.970], ["M9", 525.040, 157.170], ["M9", 525.040, 160.370], ["M9", 532.240, 147.570], ["M9", 532.240, 150.770], ["M9", 532.240, 153.970], ["M9", 532.240, 157.170], ["M9", 532.240, 160.370]]
+sources.VSS = [["M9", 61.040, 7.570], ["M9", 61.040, 10.770], ["M9", 61.040, 13.970], ["M9", 61.040, 17.170], ["M9", 61.040, 20.370], ["M9", 68.240, 7.570], ["M9", 68.240, 10.770], ["M9", 68.240, 13.970], ["M9", 68.240, 17.170], ["M9", 68.240, 20.370], ["M9", 133.040, 7.570], ["M9", 133.040, 10.770], ["M9", 133.040, 13.970], ["M9", 133.040, 17.170], ["M9", 133.040, 20.370], ["M9", 140.240, 7.570], ["M9", 140.240, 10.770], ["M9", 140.240, 13.970], ["M9", 140.240, 17.170], ["M9", 140.240, 20.370], ["M9", 205.040, 7.570], ["M9", 205.040, 10.770], ["M9", 205.040, 13.970], ["M9", 205.040, 17.170], ["M9", 205.040, 20.370], ["M9", 212.240, 7.570], ["M9", 212.240, 10.770], ["M9", 212.240, 13.970], ["M9", 212.240, 17.170], ["M9", 212.240, 20.370], ["M9", 277.040, 7.570], ["M9", 277.040, 10.770], ["M9", 277.040, 13.970], ["M9", 277.040, 17.170], ["M9", 277.040, 20.370], ["M9", 284.240, 7.570], ["M9", 284.240, 10.770], ["M9", 284.240, 13.970], ["M9", 284.240, 17.170], ["M9", 284.240, 20.370], ["M9", 349.040, 7.570], ["M9", 349.040, 10.770], ["M9", 349.040, 13.970], ["M9", 349.040, 17.170], ["M9", 349.040, 20.370], ["M9", 356.240, 7.570], ["M9", 356.240, 10.770], ["M9", 356.240, 13.970], ["M9", 356.240, 17.170], ["M9", 356.240, 20.370], ["M9", 421.040, 7.570], ["M9", 421.040, 10.770], ["M9", 421.040, 13.970], ["M9", 421.040, 17.170], ["M9", 421.040, 20.370], ["M9", 428.240, 7.570], ["M9", 428.240, 10.770], ["M9", 428.240, 13.970], ["M9", 428.240, 17.170], ["M9", 428.240, 20.370], ["M9", 493.040, 7.570], ["M9", 493.040, 10.770], ["M9", 493.040, 13.970], ["M9", 493.040, 17.170], ["M9", 493.040, 20.370], ["M9", 500.240, 7.570], ["M9", 500.240, 10.770], ["M9", 500.240, 13.970], ["M9", 500.240, 17.170], ["M9", 500.240, 20.370], ["M9", 565.040, 7.570], ["M9", 565.040, 10.770], ["M9", 565.040, 13.970], ["M9", 565.040, 17.170], ["M9", 565.040, 20.370], ["M9", 572.240, 7.570], ["M9", 572.240, 10.770], ["M9", 572.240, 13.970], ["M9", 572.240, 17.170], ["M9", 572.240, 20.370], ["M9", 25.040, 42.570], ["M9", 25.040, 45.770], ["M9", 25.040, 48.970], ["M9", 25.040, 52.170], ["M9", 25.040, 55.370], ["M9", 32.240, 42.570], ["M9", 32.240, 45.770], ["M9", 32.240, 48.970], ["M9", 32.240, 52.170], ["M9", 32.240, 55.370], ["M9", 97.040, 42.570], ["M9", 97.040, 45.770], ["M9", 97.040, 48.970], ["M9", 97.040, 52.170], ["M9", 97.040, 55.370], ["M9", 104.240, 42.570], ["M9", 104.240, 45.770], ["M9", 104.240, 48.970], ["M9", 104.240, 52.170], ["M9", 104.240, 55.370], ["M9", 169.040, 42.570], ["M9", 169.040, 45.770], ["M9", 169.040, 48.970], ["M9", 169.040, 52.170], ["M9", 169.040, 55.370], ["M9", 176.240, 42.570], ["M9", 176.240, 45.770], ["M9", 176.240, 48.970], ["M9", 176.240, 52.170], ["M9", 176.240, 55.370], ["M9", 241.040, 42.570], ["M9", 241.040, 45.770], ["M9", 241.040, 48.970], ["M9", 241.040, 52.170], ["M9", 241.040, 55.370], ["M9", 248.240, 42.570], ["M9", 248.240, 45.770], ["M9", 248.240, 48.970], ["M9", 248.240, 52.170], ["M9", 248.240, 55.370], ["M9", 313.040, 42.570], ["M9", 313.040, 45.770], ["M9", 313.040, 48.970], ["M9", 313.040, 52.170], ["M9", 313.040, 55.370], ["M9", 320.240, 42.570], ["M9", 320.240, 45.770], ["M9", 320.240, 48.970], ["M9", 320.240, 52.170], ["M9", 320.240, 55.370], ["M9", 385.040, 42.570], ["M9", 385.040, 45.770], ["M9", 385.040, 48.970], ["M9", 385.040, 52.170], ["M9", 385.040, 55.370], ["M9", 392.240, 42.570], ["M9", 392.240, 45.770], ["M9", 392.240, 48.970], ["M9", 392.240, 52.170], ["M9", 392.240, 55.370], ["M9", 457.040, 42.570], ["M9", 457.040, 45.770], ["M9", 457.040, 48.970], ["M9", 457.040, 52.170], ["M9", 457.040, 55.370], ["M9", 464.240, 42.570], ["M9", 464.240, 45.770], ["M9", 464.240, 48.970], ["M9", 464.240, 52.170], ["M9", 464.240, 55.370], ["M9", 529.040, 42.570], ["M9", 529.040, 45.770], ["M9", 529.040, 48.970], ["M9", 529.040, 52.170], ["M9", 529.040, 55.370], ["M9", 536.240, 42.570], ["M9", 536.240, 45.770], ["M9", 536.240, 48.970], ["M9", 536.240, 52.170], ["M9", 536.240, 55.370], ["M9", 61.040, 77.570], ["M9", 61.040, 80.770], ["M9", 61.040, 83.970], ["M9", 61.040, 87.170], ["M9", 61.040, 90.370], ["M9", 68.240, 77.570], ["M9", 68.240, 80.770], ["M9", 68.240, 83.970], ["M9", 68.240, 87.170], ["M9", 68.240, 90.370], ["M9", 133.040, 77.570], ["M9", 133.040, 80.770], ["M9", 133.040, 83.970], ["M9", 133.040, 87.170], ["M9", 133.040, 90.370], ["M9", 140.240, 77.570], ["M9", 140.240, 80.770], ["M9", 140.240, 83.970], ["M9", 140.240, 87.170], ["M9", 140.240, 90.370], ["M9", 205.040, 77.570], ["M9", 205.040, 80.770], ["M9", 205.040, 83.970], ["M9", 205.040, 87.170], ["M9", 205.040, 90.370], ["M9", 212.240, 77.570], ["M9", 212.240, 80.770], ["M9", 212.240, 83.970], ["M9", 212.240, 87.170], ["M9", 212.240, 90.370], ["M9", 277.040, 77.570], ["M9", 277.040, 80.770], ["M9", 277.040, 83.970], ["M9", 277.040, 87.170], ["M9", 277.040, 90.370], ["M9", 284.240, 77.570], ["M9", 284.240, 80.770], ["M9", 284.240, 83.970], ["M9", 284.240, 87.170], ["M9", 284.240, 90.370], ["M9", 349.040, 77.570], ["M9", 349.040, 80.770], ["M9", 349.040, 83.970], ["M9", 349.040, 87.170], ["M9", 349.040, 90.370], ["M9", 356.240, 77.570], ["M9", 356.240, 80.770], ["M9", 356.240, 83.970], ["M9", 356.240, 87.170], ["M9", 356.240, 90.370], ["M9", 421.040, 77.570], ["M9", 421.040, 80.770], ["M9", 421.040, 83.970], ["M9", 421.040, 87.170], ["M9", 421.040, 90.370], ["M9", 428.240, 77.570], ["M9", 428.240, 80.770], ["M9", 428.240, 83.970], ["M9", 428.240, 87.170], ["M9", 428.240, 90.370], ["M9", 493.040, 77.570], ["M9", 493.040, 80.770], ["M9", 493.040, 83.970], ["M9", 493.040, 87.170], ["M9", 493.040, 90.370], ["M9", 500.240, 77.570], ["M9", 500.240, 80.770], ["M9", 500.240, 83.970], ["M9", 500.240, 87.170], ["M9", 500.240, 90.370], ["M9", 565.040, 77.570], ["M9", 565.040, 80.770], ["M9", 565.040, 83.970], ["M9", 565.040, 87.170], ["M9", 565.040, 90.370], ["M9", 572.240, 77.570], ["M9", 572.240, 80.770], ["M9", 572.240, 83.970], ["M9", 572.240, 87.170], ["M9", 572.240, 90.370], ["M9", 25.040, 112.570], ["M9", 25.040, 115.770], ["M9", 25.040, 118.970], ["M9", 25.040, 122.170], ["M9", 25.040, 125.370], ["M9", 32.240, 112.570], ["M9", 32.240, 115.770], ["M9", 32.240, 118.970], ["M9", 32.240, 122.170], ["M9", 32.240, 125.370], ["M9", 97.040, 112.570], ["M9", 97.040, 115.770], ["M9", 97.040, 118.970], ["M9", 97.040, 122.170], ["M9", 97.040, 125.370], ["M9", 104.240, 112.570], ["M9", 104.240, 115.770], ["M9", 104.240, 118.970], ["M9", 104.240, 122.170], ["M9", 104.240, 125.370], ["M9", 169.040, 112.570], ["M9", 169.040, 115.770], ["M9", 169.040, 118.970], ["M9", 169.040, 122.170], ["M9", 169.040, 125.370], ["M9", 176.240, 112.570], ["M9", 176.240, 115.770], ["M9", 176.240, 118.970], ["M9", 176.240, 122.170], ["M9", 176.240, 125.370], ["M9", 241.040, 112.570], ["M9", 241.040, 115.770], ["M9", 241.040, 118.970], ["M9", 241.040, 122.170], ["M9", 241.040, 125.370], ["M9", 248.240, 112.570], ["M9", 248.240, 115.770], ["M9", 248.240, 118.970], ["M9", 248.240, 122.170], ["M9", 248.240, 125.370], ["M9", 313.040, 112.570], ["M9", 313.040, 115.770], ["M9", 313.040, 118.970], ["M9", 313.040, 122.170], ["M9", 313.040, 125.370], ["M9", 320.240, 112.570], ["M9", 320.240, 115.770], ["M9", 320.240, 118.970], ["M9", 320.240, 122.170], ["M9", 320.240, 125.370], ["M9", 385.040, 112.570], ["M9", 385.040, 115.770], ["M9", 385.040, 118.970], ["M9", 385.040, 122.170], ["M9", 385.040, 125.370], ["M9", 392.240, 112.570], ["M9", 392.240, 115.770], ["M9", 392.240, 118.970], ["M9", 392.240, 122.170], ["M9", 392.240, 125.370], ["M9", 457.040, 112.570], ["M9", 457.040, 115.770], ["M9", 457.040, 118.970], ["M9", 457.040, 122.170], ["M9", 457.040, 125.370], ["M9", 464.240, 112.570], ["M9", 464.240, 115.770], ["M9", 464.240, 118.970], ["M9", 464.240, 122.170], ["M9", 464.240, 125.370], ["M9", 529.040, 112.570], ["M9", 529.040, 115.770], ["M9", 529.040, 118.970], ["M9", 529.040, 122.170], ["M9", 529.040, 125.370], ["M9", 536.240, 112.570], ["M9", 536.240, 115.770], ["M9", 536.240, 118.970], ["M9", 536.240, 122.170], ["M9", 536.240, 125.370], ["M9", 61.040, 147.570], ["M9", 61.040, 150.770], ["M9", 61.040, 153.970], ["M9", 61.040, 157.170], ["M9", 61.040, 160.370], ["M9", 68.240, 147.570], ["M9", 68.240, 150.770], ["M9", 68.240, 153.970], ["M9", 68.240, 157.170], ["M9", 68.240, 160.370], ["M9", 133.040, 147.570], ["M9", 133.040, 150.770], ["M9", 133.040, 153.970], ["M9", 133.040, 157.170], ["M9", 133.040, 160.370], ["M9", 140.240, 147.570], ["M9", 140.240, 150.770], ["M9", 140.240, 153.970], ["M9", 140.240, 157.170], ["M9", 140.240, 160.370], ["M9", 205.040, 147.570], ["M9", 205.040, 150.770], ["M9", 205.040, 153.970], ["M9", 205.040, 157.170], ["M9", 205.040, 160.370], ["M9", 212.240, 147.570], ["M9", 212.240, 150.770], ["M9", 212.240, 153.970], ["M9", 212.240, 157.170], ["M9", 212.240, 160.370], ["M9", 277.040, 147.570], ["M9", 277.040, 150.770], ["M9", 277.040, 153.970], ["M9", 277.040, 157.170], ["M9", 277.040, 160.370], ["M9", 284.240, 147.570], ["M9", 284.240, 150.770], ["M9", 284.240, 153.970], ["M9", 284.240, 157.170], ["M9", 284.240, 160.370], ["M9", 349.040, 147.570], ["M9", 349.040, 150.770], ["M9", 349.040, 153.970], ["M9", 349.040, 157.170], ["M9", 349.040, 160.370], ["M9", 356.240, 147.570], ["M9", 356.240, 150.770], ["M9", 356.240, 153.970], ["M9", 356.240, 157.170], ["M9", 356.240, 160.370], ["M9", 421.040, 147.570], ["M9", 421.040, 150.770], ["M9", 421.040, 153.970], ["M9", 421.040, 157.170], ["M9", 421.040, 160.370], ["M9", 428.240, 147.570], ["M9", 428.240, 150.770], ["M9", 428.240, 153.970], ["M9", 428.240, 157.170], ["M9", 428.240, 160.370], ["M9", 493.040, 147.570], ["M9", 493.040, 150.770], ["M9", 493.040, 153.970], ["M9", 493.040, 157.170], ["M9", 493.040, 160.370], ["M9", 500.240, 147.570], ["M9", 500.240, 150.770], ["M9", 500.240, 153.970], ["M9", 500.240, 157.170], ["M9", 500.240, 160.370], ["M9", 565.040, 147.570], ["M9", 565.040, 150.770], ["M9", 565.040, 153.970], ["M9", 565.040, 157.170], ["M9", 565.040, 160.370], ["M9", 572.240, 147.570], ["M9", 572.240, 150.770], ["M9", 572.240, 153.970], ["M9", 572.240, 157.170], ["M9", 572.240, 160.370]]
 
 [[mode]]
 name = "func"
