@@ -189,3 +189,80 @@ finding was accepted and fixed.
      - A lap bit in every entry, flipped by the write side once per pass and checked on every read while
        aligned. A mismatch sets ``mark_error`` and sends the read side back to waiting.
      - no run yet. A directed slip of 3 and 4 cycles is needed in test=sysref
+
+Review of the outline after the hold recovery
+=============================================
+
+The outline of release 1.2 (specification, Outline after the hold recovery) changes the floorplan of both levels.
+It was reviewed from the requirements and the changed plan by a reader who had no part in the change, by working
+cases through it: pin pitch, the north band's slices, the cclk trunk and its taps, IR drop with the bumps of the
+smaller die, and routing over the channels and slices. The review read the first layouts on the new outline too.
+Rows O1 to O6 are its findings. O5 and O6 were found in the first commit of the outline and fixed while the review
+ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The first partition on the new outline missed setup by 5.2 ps at SS from ``obs_data[23]`` to
+       ``u_residual.obs_capture[23]``, through 17 hold buffers that took 690 ps at SS. One hold repair call had
+       taken that endpoint from 2.7 ps short of hold at FF to 87 ps over, and the partition's timing view then
+       asked 410 ps of setup at ``obs_data[23]`` where release 1.1 asked 300 ps. The top's global routes missed
+       setup by 116.8 ps on these arcs and on the scan outputs (O2).
+     - high
+     - A hold trim after every hold repair takes back each hold buffer whose worst hold slack over both
+       corners exceeds the margin by its own delay and 3 ps, one buffer an endpoint a round. It took back 140
+       buffers in the partition.
+     - routed flow of each level at SS and FF, the top's global route gate, and make signoff of release 1.2
+   * - O2
+     - Stitched again by the clock tree, dclk chains 1 to 3 ended on the leaves of least arrival near the dclk
+       pin, 54 to 60 um south of their scan outputs on the north edge. Their clock-to-output in the timing view
+       rose from 342 to 407 ps to 401 to 475 ps, and the top's route from ``u_ch3`` to ``scan_out[18]`` missed
+       setup.
+     - high
+     - Each chain ends on its flop nearest the scan output, and the last bin is walked back from that flop.
+       Only the last link runs against the tree.
+     - routed flow of each level, scan flush at both levels, and make signoff of release 1.2
+   * - O3
+     - The bump feed points centred their rows on the die but took their columns from the first M9 strap pair,
+       so the 16 columns ran from 12.24 to 552.24 um and the east 37 um of the die, with slice 3's 256x64 SRAM,
+       had no column over it.
+     - medium
+     - The columns take the phase of the strap pairs that centres them on the die (26.64 to 566.64 um).
+     - make bump-sources, and the sign-off command's IR drop at the top
+   * - O4
+     - The specification's north band still gave slices of 148.6 um and sample routes of about 80 um, its pin
+       text described a pin every second track where the pins are spread over the whole edge, and the README
+       still gave the old die area goals.
+     - low
+     - Texts brought to the new outline (145.15 um slices, 78 um routes, pins spread evenly over the edge).
+     - reading
+   * - O5
+     - On the new die the M7 reserve came to 54 stripes of 3.6 um, 33.1% of the tracks against a third,
+       because 589.68 um is no whole number of 10.8 um pitches.
+     - high
+     - The stripes that fit are widened to whole tracks until they cover a third of the die's width (54
+       stripes of 3.648 um, 33.4%).
+     - level counts (m7_reserved_tracks_pct) and the hand-off view reader
+   * - O6
+     - The top's sign-off configuration still held the 85 bumps of the old die, with feed points east of the
+       last M9 straps of the new one, and its comment named an option of the bump script that no longer existed.
+     - high
+     - The feed points are written again from the new layout, and make bump-sources compares them with the
+       routed DEF on every sign-off run.
+     - make bump-sources, and bump-sources-case on the old outline's points
+
+Cases worked with no fault: the partition's 1,021 south and 282 north pins all lie on M5 tracks at least two tracks
+apart, and the top's pins stand under and over their partition pins, since the slice pitch of 145.152 um is a whole
+number of M5 tracks. The SRAMs, boundary and ingress regions of each slice overlap nothing and keep rows long enough
+for taps. The trunk's slice edges and taps follow the slices by query. No coordinate of the power grid is tied to
+the outline, and the M7 strap pairs cross every M6 pin pair of each partition. About 1,250 free M7 tracks a slice
+carry its 192 sample bits. The dclk tree of the new partition is 24 ps longer on average at SS than in release
+1.1 (mean 252.7 ps against 228.7 ps) with less skew (19 ps against 33 ps), within its limits; its cause was not
+traced.

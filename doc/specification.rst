@@ -859,9 +859,9 @@ from 52% with the partitions counted by their footprint:
 A partition that only got lower would leave the top 603.5 um wide and about 3.62:1, outside 3.4 to 3.6, so the
 partition is also narrowed. Its width is chosen in 0.432 um steps, with the row count that keeps 58% at each
 step. From 307 to 316 steps the top stays within 3.4 to 3.6, and 312 steps come closest to 3.5. Two other needs
-were checked at this width and leave room. The 1,021 south pins in the DAC core's order take 98 um of the
-134.8 um core edge at one pin every second M5 track, so the port band keeps its pin order with 37 um to spare,
-and the band grows about 2.6% taller as the edge gets 2.5% shorter. Each slice of the north band is 145.15 um wide
+were checked at this width and leave room. The 1,021 south pins in the DAC core's order would need 98 um of the
+134.8 um core edge at one pin every second M5 track. They are spread evenly over the whole edge, 2.75 tracks
+apart on average and never closer than two, so the port band keeps its pin order, and the band grows about 2.6% taller as the edge gets 2.5% shorter. Each slice of the north band is 145.15 um wide
 (a partition and a channel) and 89.9 um tall. Its two 64x64 SRAMs (8.36 x 28 um, one above the other) and its
 256x64 SRAM (16.72 x 42 um) stand 8.64 um in from the slice's ends, which leaves about 95 um of width between
 them for the reference delay and learning logic, and the stacked pair reaches 71 um above the partition's north edge,
@@ -884,11 +884,11 @@ south edge, in pin order.
 North band
 ----------
 
-The north band is about 90 um tall and is cut into four slices of 148.6 um, one above each partition. A slice holds
+The north band is about 90 um tall and is cut into four slices of 145.15 um, one above each partition. A slice holds
 its ingress pins and registers along the north edge, its two 64x64 SRAMs and its 256x64 SRAM (33.4 um wide side by
 side, 42 um tall), its reference delay and learning engine, and its boundary registers along the partition's north
-edge. The 192 sample bits of a channel thus run straight south for about 80 um on M5 and M7. A slice holds about
-1,170 um2 of SRAM and 600 um2 of cells in 13,400 um2, so the band is lightly filled and leaves room for the trunk
+edge. The 192 sample bits of a channel thus run straight south for about 78 um on M5 and M7. A slice holds about
+1,170 um2 of SRAM and 600 um2 of cells in 13,050 um2, so the band is lightly filled and leaves room for the trunk
 and the sample routes. The packet lanes, registers, status and the cclk pin sit at the center of the north edge.
 
 Pins
