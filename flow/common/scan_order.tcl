@@ -323,6 +323,25 @@ proc scan_order_sweep {net} {
 }
 
 # stitch every chain of this level again, in order of the clock tree
+# give a chain's last flop the strongest scan flop of its flavour
+# It drives its functional loads and the scan output's port buffer, and the repair may not size scan
+# flops (they are barred cells): a last flop of the least size took 161 ps at SS into 10.6 fF, and the
+# top then missed its budget on that scan output.
+proc scan_order_strengthen_end {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDFHx[0-9]+_ASAP7_75t_(.+)$} $master -> flavour]} {
+    error "scan order: the chain's last flop [$inst getName] is a $master"
+  }
+  set strongest [[ord::get_db] findMaster "SDFHx4_ASAP7_75t_$flavour"]
+  if {$strongest eq "NULL"} {
+    error "scan order: no SDFHx4 of flavour $flavour"
+  }
+  if {[$strongest getName] ne $master} {
+    $inst swapMaster $strongest
+    scan_order_say "[$inst getName] ends its chain as [$strongest getName] (was $master)"
+  }
+}
+
 proc order_scan_chains {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -358,6 +377,7 @@ proc order_scan_chains {} {
       scan_order_connect [$inst findITerm SI] $previous
       set previous [[$inst findITerm QN] getNet]
     }
+    scan_order_strengthen_end [lindex $order end]
     set old_tail_net [$tail getNet]
     if {$old_tail_net ne $previous} {
       scan_order_connect $tail $previous
