@@ -17,10 +17,20 @@ proc repair_setup_then_hold {} {
     unset_dont_use $::hold_cells
   }
   repair_timing_helper -hold
+  trim_hold_buffers
+
+  # repair again where the trim took too much
+  # Buffers on one path whose worst paths end apart can both go in a round, which left the top 20 ps
+  # short of its hold margin at FF.
+  set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+  set worst [worst_slack -min]
+  puts [format "hold trim: worst hold slack %.1f ps against a margin of %.1f ps" $worst $margin]
+  if {$worst < $margin} {
+    repair_timing_helper -hold
+  }
   if {[llength $::hold_cells] > 0} {
     set_dont_use $::hold_cells
   }
-  trim_hold_buffers
 }
 
 # take back hold buffers that a path can spare
