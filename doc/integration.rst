@@ -1,17 +1,18 @@
 Integration notes
 =================
 
-``dac_backend`` is delivered as a hardened block for the chip's top level. It is a rectangle of 603.504 by
-169.29 um. Its four channel partitions, ``u_ch0`` to ``u_ch3``, stand in a row along the south edge, each
+``dac_backend`` is delivered as a hardened block for the chip's top level. It is a rectangle of 589.68 by
+167.94 um. Its four channel partitions, ``u_ch0`` to ``u_ch3``, stand in a row along the south edge, each
 facing its DAC core, and the north band above them holds the ingress registers, the reference and
 accumulator SRAMs, the learning engines, the packet and status lanes and the cclk distribution. This note
 gives what you need to place the block, feed it, route over it, clock it, bring it up and time it. The
 ports, word formats and registers are in the interface specification, and the reasons for the floorplan and
 the clocking are in the specification.
 
-The figures come from the layouts of release 1.1 (commit fe90c2e). Every power, IR drop and timing figure that includes the SRAMs rests on their typical-only
-views, and every figure taken through a timing view rather than the layout is an abstract's. Both kinds are
-marked as estimates.
+The geometry comes from the layouts of release 1.2 (commit f8b25d8), and the timing, power and clock figures
+are marked where they still come from release 1.1 (commit fe90c2e). Every power, IR drop and timing figure that
+includes the SRAMs rests on their typical-only views, and every figure taken through a timing view rather than
+the layout is an abstract's. Both kinds are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -22,17 +23,17 @@ Outline and placement
    * - Item
      - Value (um, block coordinates)
    * - die
-     - (0, 0) to (603.504, 169.29)
+     - (0, 0) to (589.68, 167.94)
    * - core
-     - (8.64, 1.08) to (594.864, 168.21)
+     - (8.64, 1.08) to (581.04, 166.86)
    * - port buffer rows along the south core edge
      - 3.24 tall, y = 1.08 to 4.32
-   * - partition ``u_chN``, 140.4 x 73.44, R0
-     - lower left at x = 8.64 + 148.608 N, y = 4.32 (x = 8.64, 157.248, 305.856 and 454.464)
+   * - partition ``u_chN``, 136.944 x 72.63, R0
+     - lower left at x = 8.64 + 145.152 N, y = 4.32 (x = 8.64, 153.792, 298.944 and 444.096)
    * - channels between partitions
      - 8.208 wide
    * - north band
-     - y = 77.76 to 168.21, 90.45 tall, cut into four slices of 148.608 above the partitions
+     - y = 76.95 to 166.86, 89.91 tall, cut into four slices of 145.152 above the partitions
 
 Place the block R0. A mirror about the y axis (MY) keeps the partitions on the south edge but reverses the
 order of the channels and of every partition's DAC pins, so it can be used only with DAC cores mirrored to
@@ -55,16 +56,16 @@ partition's scan ports stand above the partition's own.
      - Ports
      - Pins
    * - south
-     - under partition N, x = 9.804 to 147.9 um for channel 0 and 148.608 um further for each channel
+     - under partition N, x = 9.804 to 144.444 um for channel 0 and 145.152 um further for each channel
      - ``dacN_data`` (608), ``dacN_trim`` (384), ``obsN_phase`` (2), ``obsN_data`` (24), ``dacN_sysref``,
        ``dclkN``, ``dclkN_rst_n``
      - 1,021 per channel, 4,084 in all
    * - north
-     - above partition N, x = 9.996 to 130.908 um for channel 0 and 148.608 um further for each channel
+     - above partition N, x = 9.948 to 127.932 um for channel 0 and 145.152 um further for each channel
      - ``ing_data[96N+95:96N]``, ``scan_in[5N+4:5N]``, ``scan_out[5N+4:5N]``
      - 106 per channel, 424 in all
    * - north
-     - center, x = 252.396 to 304.86 um, ``cclk`` at x = 278.604 um
+     - center, x = 246.684 to 297.9 um, ``cclk`` at x = 272.268 um
      - ``pkt_data`` (32), ``pkt_valid``, ``pkt_ready``, ``ing_sysref``, ``cclk``, ``cclk_rst_n``, ``scan_en``,
        ``scan_in[21:20]``, ``scan_out[21:20]``, ``sts_valid``, ``sts_data`` (32)
      - 75
@@ -74,17 +75,17 @@ partition's scan ports stand above the partition's own.
      - see Power
 
 The block has 4,583 signal pins, 551 inputs and 4,032 outputs. The positions above are read from the
-abstract of the layout of this outline.
+abstract of release 1.2.
 
 Routing over the block
 ----------------------
 
 The block routes its signals on M1 to M7, and its abstract is closed on M1 to M6 over the core. M7 carries the
 block's supply strap pairs (0.544 um wide, a pair every 10.8 um) and the block's signals, except in stripes
-kept free for the chip: a stripe 3.6 um wide in every 10.8 um, midway between two strap pairs, over the whole
-height of the die. That is a third of the M7 tracks. The abstract is to show M7 as drawn, with the stripes
-open, and the DEF carries them as routing blockages. M8 and M9 carry only the block's supply mesh, so
-the chip can route nothing over the block above M7.
+kept free for the chip: a stripe 3.648 um wide (57 M7 tracks) in every 10.8 um, midway between two strap
+pairs, over the whole height of the die. That is a third of the M7 tracks. The abstract is to show M7 as
+drawn, with the stripes open, and the DEF carries them as routing blockages. M8 and M9 carry only the block's
+supply mesh, so the chip can route nothing over the block above M7.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +93,11 @@ the chip can route nothing over the block above M7.
    * - Item
      - Value
    * - reserved M7 stripes in the DEF
-     - 56 stripes, 3.6 um every 10.8 um, the first from x = 3.76 to 7.36 um
+     - 54 stripes, 3.648 um every 10.8 um, the first from x = 3.736 to 7.384 um
    * - share of the die width
      - 33.4%
    * - stripes open in the abstract
-     - 56 of 56
+     - 54 of 54
 
 Inside a partition every layer up to M6 is closed and M7 is free, so the block's own M7 signals and the
 chip's M7 stripes both pass over the partitions.
@@ -118,7 +119,8 @@ straps at least as densely as the bump array that the block is signed off with.
    * - bump pitch
      - 36 um in x (every fifth strap pair) by 35 um in y
    * - rows and columns
-     - 5 rows at y = 14.65, 49.65, 84.65, 119.65 and 154.65 um, 17 columns, 85 bumps
+     - 5 rows at y = 13.97, 48.97, 83.97, 118.97 and 153.97 um, 16 columns at x = 26.64 to 566.64 um,
+       80 bumps
    * - supply of each bump
      - VDD and VSS alternate along each row and each column, so the nearest bumps of one supply lie about
        50 um apart
@@ -128,7 +130,8 @@ straps at least as densely as the bump array that the block is signed off with.
 The sign-off configuration of the top lists these feed points, written by ``scripts/bump_sources.py`` from
 the routed DEF. A sparser feed raises the drop, because thin M9 and M8 straps spread the current from each
 bump. The static drop is shared between the levels: 0.5% of the supply inside a partition, from its M6 pins,
-and 1.5% in the top, from the bumps, so that the two stay within the chip's 2% per rail.
+and 1.5% in the top, from the bumps, so that the two stay within the chip's 2% per rail. The drop and power
+figures below are still those of release 1.1, and the worst places are given in its coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +411,8 @@ port tables, its supply pins and obstructions, the reserved M7 stripes, each vie
 arcs and the clock tree paths, and each mode's clocks and case analysis. It also checks that the fast view's
 clock-to-output delays lie below the slow view's. It reads ``build/handoff/`` once ``make handoff`` has filled
 it, and each level's views and constraints before that. The table gives what it read from the views of both
-levels of release 1.1 (commit fe90c2e).
+levels, the abstract rows from release 1.2 (commit f8b25d8) and the other rows still from release 1.1
+(commit fe90c2e).
 
 .. list-table::
    :header-rows: 1
@@ -417,11 +421,11 @@ levels of release 1.1 (commit fe90c2e).
      - dac_channel
      - dac_backend
    * - abstract: size, signal pins, layer, edges
-     - 140.4 x 73.44 um, 1,303 pins on M5, 282 north and 1,021 south, as the port tables
-     - 603.504 x 169.29 um, 4,583 pins on M5, 499 north and 4,084 south, as the port tables
+     - 136.944 x 72.63 um, 1,303 pins on M5, 282 north and 1,021 south, as the port tables
+     - 589.68 x 167.94 um, 4,583 pins on M5, 499 north and 4,084 south, as the port tables
    * - abstract: supplies and obstructions
      - VDD and VSS on M6, M1 to M6 closed over the whole partition, M7 free
-     - VDD (81 straps) and VSS (82 straps) on M9, M1 to M6 closed over the core, M7 obstructed over 12.2% of
+     - VDD (79 straps) and VSS (80 straps) on M9, M1 to M6 closed over the core, M7 obstructed over 12.5% of
        the core, every reserved stripe left open
    * - timing views: pins, clock pins, arcs
      - 1,303 pins, clock pins ``cclk`` and ``dclk``, setup and hold at 257 inputs, clock-to-output at all
@@ -449,15 +453,16 @@ at SS, where the view is up to 6.1 ps pessimistic. At single pins the view is at
 to 21.2 ps pessimistic (``make abstract-vs-flat`` in the release run of 1.1). Its clock tree paths carry no on-chip variation, so use the flat insertion above when you
 budget the chip's clock.
 
-The top's abstract leaves all 56 reserved M7 stripes open. The stripe between x = 446.35 and 449.95 um lies
-0.21 um west of its place in the pattern, clear of a supply strap that the power grid adds in the channel
-between partitions 2 and 3.
+The top's abstract leaves all 54 reserved M7 stripes open. The stripe between x = 295.424 and 299.072 um lies
+0.088 um east of its place in the pattern, clear of a supply strap that the power grid adds in the channel
+between partitions 1 and 2.
 
 Open items
 ----------
 
-Both levels pass the sign-off command's release run. One of the project's own checks is not met: the
-partition's routed utilization is 55.97%, below the window of 56 to 60% that the level counts hold it to
-around the specification's 58%, because release 1.1 removed 1,135 hold buffers from the partition at the
-outline of release 1.0. The figures that rest on the SRAMs' typical-only views are estimates, and shift-mode
-power was not measured.
+Both levels passed the sign-off command's run of release 1.1. One of the project's own checks was not met in
+that release: the partition's routed utilization was 55.97%, below the window of 56 to 60% that the level
+counts hold it to around the specification's 58%, because release 1.1 removed 1,135 hold buffers from the
+partition at the outline of release 1.0. The outline of release 1.2 is sized to give that area back
+(specification, Outline after the hold recovery). The figures that rest on the SRAMs' typical-only views are
+estimates, and shift-mode power was not measured.
