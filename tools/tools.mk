@@ -121,7 +121,7 @@ $(1)_WORK := $(abspath $(BUILD)/$(1)/orfs)
 $(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$$($(1)_WORK) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 REPAIR_HOOK_TCL=$(abspath tools/repair_hook.tcl) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 $$(eval $$(call stamp_rule,place-$(1),$(BUILD)/$(1)/synth/$(1).v $$($(1)_NEEDS) $(wildcard flow/$(1)/*) \
@@ -186,7 +186,7 @@ dac_backend_PORT_BITS := ing_sysref pkt_valid pkt_ready sts_valid
 define route_rules
 $$(eval $$(call stamp_rule,route-$(1),$(BUILD)/$(1)/place/$(1).def $$($(1)_ROUTE_NEEDS) \
   $(wildcard flow/$(1)/*) $(filter-out flow/common/write_views.tcl,$(wildcard flow/common/*)) \
-  constraints/$(1).func.sdc))
+  tools/repair_hook.tcl constraints/$(1).func.sdc))
 
 $(BUILD)/$(1)/final/$(1).def: $$(call stamp,route-$(1))
 	@echo "route-$(1): clock tree and global routing"

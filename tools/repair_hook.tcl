@@ -1,0 +1,8 @@
+# Repair settings of the layout tool
+
+# give spare setup slack to power, or keep it
+# With the setting on, setup repair trades the slack beyond its target for area and power, where the
+# tool's default keeps it. The setting is stored in the design, so it must be turned off again.
+proc set_repair_for_power {enable} {
+  set_opt_config -spend_slack [expr {$enable ? 1 : 0}]
+}
