@@ -5,6 +5,7 @@
 # and load, legalization and rerouting of the changed nets, then timing on the global route estimate.
 
 source [file join [file dirname [info script]] hold_repair.tcl]
+source [file join [file dirname [info script]] vt_recovery.tcl]
 
 repair_design_helper
 global_route -start_incremental
@@ -13,6 +14,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_setup_then_hold
+recover_vt
 detailed_placement
 
 # route every net again, so that the routes and the final congestion report are those of the repaired

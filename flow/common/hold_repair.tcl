@@ -11,8 +11,14 @@
 
 set ::hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : {}}]
 
+# settings of the layout tool for the repairs, where the project gives any
+if {[info exists ::env(REPAIR_HOOK_TCL)] && $::env(REPAIR_HOOK_TCL) ne ""} {
+  source $::env(REPAIR_HOOK_TCL)
+}
+
 proc repair_setup_then_hold {} {
   repair_timing_helper -setup
+  give_slack_to_power
   if {[llength $::hold_cells] > 0} {
     unset_dont_use $::hold_cells
   }
@@ -31,6 +37,47 @@ proc repair_setup_then_hold {} {
   if {[llength $::hold_cells] > 0} {
     set_dont_use $::hold_cells
   }
+}
+
+# logic on the partition's output paths
+# The top spends the slack of these paths on its own wires and buffers, and loads some of them with over
+# twice the partition's budgeted load, so the power steps leave their cells as the repairs set them: the
+# logic from the last registers to each output port, registers excluded.
+proc port_path_cells {} {
+  set cells {}
+  foreach cell [get_fanin -to [all_outputs] -only_cells -flat] {
+    # skip the top instance, which the search names behind the ports
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {![regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# setup repair again, giving the slack beyond its target to power
+# A level that sets REPAIR_FOR_POWER = 1 has a second setup repair trade spare slack for area and power,
+# with the output paths held as the first repair left them. In the partition, cells of an output path
+# sized down this way left the top 20 ps short on obs_phase.
+proc give_slack_to_power {} {
+  if {![info exists ::env(REPAIR_FOR_POWER)] || !$::env(REPAIR_FOR_POWER)} {
+    return
+  }
+  if {[info procs set_repair_for_power] eq ""} {
+    error "REPAIR_FOR_POWER is set, but the layout tool's repair settings give no set_repair_for_power"
+  }
+  set kept [port_path_cells]
+  puts [format "power repair: %d cells on output paths held, worst setup %.1f ps before" \
+    [llength $kept] [worst_slack -max]]
+  set_dont_touch $kept
+  set_repair_for_power 1
+  repair_timing_helper -setup
+  set_repair_for_power 0
+  unset_dont_touch $kept
+  puts [format "power repair: worst setup %.1f ps after" [worst_slack -max]]
 }
 
 # take back hold buffers that a path can spare

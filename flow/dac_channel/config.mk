@@ -69,6 +69,17 @@ export HOLD_REPAIR_AFTER_CTS = 1
 # at SS. Padded with hold buffers, dac_sysref took 590 ps at SS, and its setup constraint in the
 # partition's timing view rose from 243 to 450 ps, which the top then missed by 7 ps.
 export SETUP_SLACK_MARGIN = 0
+# Cells that setup repair left in LVT or SLVT go back to RVT after the repair on the global routes
+# wherever every path through them keeps 15 ps on those routes (flow/common/vt_recovery.tcl), which the
+# final extraction reads a few ps better.
+export VT_RECOVERY_SETUP_MARGIN = 15
+# Cells on the output paths go back only where those keep 70 ps, which the top spends on its wires and
+# buffers: obs_phase has about 40 ps in the partition, and the top missed it by 20 ps once those paths
+# were sized down as well.
+export VT_RECOVERY_OUTPUT_MARGIN = 70
+# A second setup repair gives the slack beyond its target to power, output paths held (the layout tool's
+# repair settings, in the tools folder).
+export REPAIR_FOR_POWER = 1
 export TNS_END_PERCENT = 100
 
 # routing
