@@ -3,33 +3,33 @@ dac_backend,bench_latency_cycles,9
 dac_backend,bench_latency_spread_cycles,0
 dac_backend,bench_samples_per_cycle,8
 dac_backend,bench_windows_per_sweep,4
-dac_backend,cell_area_um2,4616.67
-dac_backend,core_area_um2,97975.6
-dac_backend,die_area_um2,102167
+dac_backend,cell_area_um2,4605.82
+dac_backend,core_area_um2,94892.5
+dac_backend,die_area_um2,99030.9
 dac_backend,excepted_endpoints,52
 dac_backend,exceptions,10
-dac_backend,hold_slack_ns,0.00674
+dac_backend,hold_slack_ns,0.006214
 dac_backend,max_delays_ns,1
 dac_backend,period_ns,1
-dac_backend,power_mw,157.602
-dac_backend,setup_slack_ns,0.01398
+dac_backend,power_mw,157.318
+dac_backend,setup_slack_ns,0.015496
 dac_backend,synth_cells,20711
 dac_backend,timed_endpoints,32232
-dac_backend,wire_length_um,280179
+dac_backend,wire_length_um,277680
 dac_channel,bench_latency_cycles,9
 dac_channel,bench_latency_spread_cycles,0
 dac_channel,bench_samples_per_cycle,8
 dac_channel,bench_windows_per_sweep,4
-dac_channel,cell_area_um2,5480.11
-dac_channel,core_area_um2,9853.75
-dac_channel,die_area_um2,10311
-dac_channel,excepted_endpoints,1136
+dac_channel,cell_area_um2,5465.08
+dac_channel,core_area_um2,9498.23
+dac_channel,die_area_um2,9946.24
+dac_channel,excepted_endpoints,1144
 dac_channel,exceptions,26
-dac_channel,hold_slack_ns,0.010752
+dac_channel,hold_slack_ns,0.010935
 dac_channel,max_delays_ns,1
 dac_channel,period_ns,1
-dac_channel,power_mw,16.584
-dac_channel,setup_slack_ns,0.031335
+dac_channel,power_mw,16.5763
+dac_channel,setup_slack_ns,0.024705
 dac_channel,synth_cells,32129
 dac_channel,timed_endpoints,32854
-dac_channel,wire_length_um,206171
+dac_channel,wire_length_um,212458
