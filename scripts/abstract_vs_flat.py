@@ -118,12 +118,24 @@ def compare_clocks(abstract, flat, liberty, limit):
                        flat_min=figures["sink_early"] - figures["pin_early"],
                        flat_max=figures["sink_late"] - figures["pin_late"], flat_total=figures["sink_late"],
                        skew=value(flat, "sink_skew"), sinks=int(value(flat, "sinks") or 0))
-            worst = max(abs(view_max - nominal_max), abs(view_min - nominal_min), abs(view_late - figures["pin_late"]))
+            # compare the arrival at the sinks, pin and insertion together
+            # The flat run reads the pin at the first cells behind it, so the partition's own port wire counts
+            # into its pin arrival there and into the insertion in the view: release 1.2's dclk pin stands
+            # 3.7 ps of wire from its first cell at SS.
+            view_early = value(abstract, "pin_early")
+            if view_early is None:
+                failures.append(f"{instance}/{pin}: clock figures missing")
+                continue
+            late_gap = (view_late + view_max) - (figures["pin_late"] + nominal_max)
+            early_gap = (view_early + view_min) - (figures["pin_early"] + nominal_min)
+            row.update(late_gap=late_gap, early_gap=early_gap)
+            worst = max(abs(late_gap), abs(early_gap), abs(view_late - figures["pin_late"]))
             row["verdict"] = "pass" if worst <= limit else "FAIL"
             if row["verdict"] == "FAIL":
                 failures.append(f"clock {instance}/{pin}: the view's insertion {view_min:.1f} to {view_max:.1f} ps "
                                 f"against {nominal_min:.1f} to {nominal_max:.1f} ps flat without derates, pin "
-                                f"arrival {view_late:.1f} against {figures['pin_late']:.1f} ps (limit {limit} ps)")
+                                f"arrival {view_late:.1f} against {figures['pin_late']:.1f} ps, arrival at the sinks "
+                                f"{early_gap:+.1f} / {late_gap:+.1f} ps off (limit {limit} ps)")
             rows.append(row)
     return rows, failures
 
