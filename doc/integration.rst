@@ -318,53 +318,54 @@ The latest arrival alone, counted from the ``scan_en`` pin, is given beside it.
      - Settling time, FF
    * - the top's own registers and clock gates
      - 5,104
-     - 1,109.5 ps
-     - 563.0 ps
-     - 809.5 ps
-     - 368.1 ps
+     - 1,148.9 ps
+     - 561.6 ps
+     - 847.0 ps
+     - 365.3 ps
    * - inside ``u_ch0``
      - 7,694
-     - 1,050.1 ps
-     - 534.1 ps
-     - 989.9 ps
-     - 486.8 ps
+     - 968.5 ps
+     - 501.5 ps
+     - 929.8 ps
+     - 449.3 ps
    * - inside ``u_ch1``
      - 7,694
-     - 1,044.2 ps
-     - 524.8 ps
-     - 984.3 ps
-     - 479.5 ps
+     - 784.7 ps
+     - 423.4 ps
+     - 746.0 ps
+     - 371.2 ps
    * - inside ``u_ch2``
      - 7,694
-     - 1,153.0 ps
-     - 573.8 ps
-     - 1,093.2 ps
-     - 527.1 ps
+     - 1,323.2 ps
+     - 679.0 ps
+     - 1,284.5 ps
+     - 624.8 ps
    * - inside ``u_ch3``
      - 7,694
-     - 1,440.4 ps
-     - 728.8 ps
-     - 1,380.7 ps
-     - 681.7 ps
+     - 1,324.9 ps
+     - 680.4 ps
+     - 1,286.3 ps
+     - 626.6 ps
    * - ``dac_channel`` alone, from its own ``scan_en`` pin
      - 7,694
-     - 460.7 ps
-     - 230.7 ps
-     - 402.6 ps
-     - 189.2 ps
+     - 369.5 ps
+     - 207.0 ps
+     - 332.5 ps
+     - 159.0 ps
 
-For the block, allow 1.38 ns at SS and 0.68 ns at FF, both set by the trim code registers of ``u_ch3``.
+For the block, allow 1.29 ns at SS and 0.63 ns at FF, both set inside ``u_ch3`` (a trim code register at SS,
+a correlation accumulator at FF).
 Most of that time is spent at the top, where ``scan_en`` passes 14 to 25 buffers in series on its way to
-a partition or a register of the north band, so the partitions differ by up to 400 ps at SS. The shift constraints give the ``scan_en``
+a partition or a register of the north band, so the partitions differ by up to 540 ps at SS. The shift constraints give the ``scan_en``
 pin 40% of the 10 ns shift period, which leaves 6 ns for these paths.
 
-Keep ``scan_en`` stable for at least 260 ps at SS and 190 ps at FF after the last edge at the clock pins
-before it changes. Its earliest arrival at the top's own registers (182.8 ps at SS, 90.2 ps at FF) comes
+Keep ``scan_en`` stable for at least 252 ps at SS and 174 ps at FF after the last edge at the clock pins
+before it changes. Its earliest arrival at the top's own registers (165.5 ps at SS, 84.9 ps at FF) comes
 before their clock, while inside the partitions it arrives after their clock at both corners.
 
-These figures come from the release 1.1 layouts (commit fe90c2e), read as their sign-off netlists and
-extracted parasitics, and were measured by ``make scan-en-arrival`` at commit ebac6b5. The next release's
-run will replace them. Per pin figures are in ``build/checks/scan_en/LEVEL_CORNER/pins.tsv``.
+These figures come from the release 1.2 layouts (commit bd199eb), read as their sign-off netlists and
+extracted parasitics, and were measured by ``make scan-en-arrival`` in that release's ``make signoff``.
+Per pin figures are in ``build/checks/scan_en/LEVEL_CORNER/pins.tsv``.
 
 Hand-off views
 --------------

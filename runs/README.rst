@@ -2,7 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack figures are at the slow corner with 5% OCV and
-30 ps of setup uncertainty, as the flow's own timer reads them, unless the row names the sign-off command.
+30 ps of setup uncertainty, as the flow's own timer reads them, unless the row names the sign-off command. In the rows of the outline
+recovery (release 1.2), hold WNS is at FF, n/r marks a figure that was not read for that run, a power
+figure is the sign-off command's at TT on the workload (an estimate), and "+ change" marks a run of the
+named commit with the change that the row names, which a later commit kept or dropped.
 Placement rows have ideal clocks. The commit is the one whose files the run used.
 
 .. list-table::
@@ -415,6 +418,248 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - 0
      - 36,998
      - 4,617
+   * - Outline 1.2, first partition
+     - 328c4cb
+     - dac_channel
+     - GDS
+     - +35.6
+     - 0
+     - +7.9
+     - 2 edges over, none short
+     - 0
+     - 36,283
+     - 5,529
+   * - Outline 1.2, first top (M7 reserve 33.1%, level counts fail)
+     - 328c4cb
+     - dac_backend
+     - GDS
+     - +17.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 37,239
+     - n/r
+   * - Top with the M7 stripes widened to a third
+     - e6c21aa
+     - dac_backend
+     - GDS
+     - -8.1
+     - -8.1
+     - -1.2
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition with the completed sample FIFO crossing group
+     - 1f9e61e
+     - dac_channel
+     - GDS
+     - -5.2
+     - -6.2
+     - +6.5
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Top on that partition: stopped at the global route gate
+     - 1f9e61e
+     - dac_backend
+     - global route
+     - -116.8
+     - -1,679.5
+     - n/r
+     - 0
+     - n/a
+     - n/r
+     - n/r
+   * - Partition with the hold trim and chains ending at their scan outputs
+     - 5e11807
+     - dac_channel
+     - GDS
+     - +31.6
+     - 0
+     - +7.2
+     - 2 edges over, none short
+     - 0
+     - n/r
+     - n/r
+   * - Top on that partition (scan outputs of chain 2 short)
+     - 5e11807
+     - dac_backend
+     - GDS
+     - -22.0
+     - n/r
+     - +2.9
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition with the strongest scan flop at each chain's end
+     - fa13954
+     - dac_channel
+     - GDS
+     - +33.5
+     - 0
+     - +5.6
+     - n/r
+     - 0
+     - n/r
+     - n/r
+   * - Top on that partition (hold short after the trim)
+     - fa13954
+     - dac_backend
+     - GDS
+     - +16.7
+     - 0
+     - -5.5
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Release 1.2 candidate layouts: hold repaired again after the trim
+     - f8b25d8
+     - both
+     - GDS
+     - +33.5 / +16.7
+     - 0 / 0
+     - +5.6 / +5.7
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition, OpenROAD's power recovery after the repairs (no cell changed)
+     - f8b25d8 + change
+     - dac_channel
+     - GDS
+     - +33.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition, clock tree without BUFx16f and BUFx24 (16.668 mW)
+     - f8b25d8 + change
+     - dac_channel
+     - GDS
+     - +19.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition, setup repair giving spare slack to power (16.599 mW)
+     - f8b25d8 + change
+     - dac_channel
+     - GDS
+     - +20.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition, threshold voltage recovery at 15 ps alone (16.592 mW)
+     - f8b25d8 + change
+     - dac_channel
+     - GDS
+     - +14.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition, both power steps on every cell (16.557 mW)
+     - f8b25d8 + change
+     - dac_channel
+     - GDS
+     - +16.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Top on that partition (obs_phase 20 ps short)
+     - f8b25d8 + change
+     - dac_backend
+     - GDS
+     - -20.7
+     - n/r
+     - +6.7
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition, both power steps with input and output paths held (16.638 mW)
+     - f8b25d8 + change
+     - dac_channel
+     - GDS
+     - +15.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition, both power steps with output paths held (16.590 mW)
+     - f8b25d8 + change
+     - dac_channel
+     - GDS
+     - +15.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition, output paths back to RVT where they keep 50 ps (16.580 mW)
+     - f8b25d8 + change
+     - dac_channel
+     - GDS
+     - +12.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Top on that partition
+     - f8b25d8 + change
+     - dac_backend
+     - GDS
+     - +16.6
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Partition, output paths at 70 ps (16.576 mW)
+     - e5b8ede
+     - dac_channel
+     - GDS
+     - +15.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - n/r
+     - n/r
+   * - Top on that partition
+     - e5b8ede
+     - dac_backend
+     - GDS
+     - +15.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - n/r
+     - n/r
 
 Records:
 
@@ -431,3 +676,5 @@ Records:
 - `Hold and scan recovery (release 1.1) <hold-recovery.rst>`_
 - `Release 1.1 <release-1.1.rst>`_
 - `Sample FIFO crossing group <clock-crossings.rst>`_
+- `Outline recovery (release 1.2) <outline-recovery.rst>`_
+- `Release 1.2 <release-1.2.rst>`_

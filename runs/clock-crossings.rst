@@ -53,6 +53,14 @@ every path was already bound. With the completed group every session passes::
 ``make clock-crossings-case`` puts the group of release 1.1 back into a copy of the functional constraints, and
 the check refuses it with the first line above.
 
-Not run: the layouts were not built again, and the sign-off command was not run on the new constraints. Flat
-timing was run at SS only, in a session of its own outside ``make flat-timing``. The RTL is unchanged, so
-synthesis and the layout see the same netlist, and only the exceptions that timing repair reads have changed.
+The release run of 1.2 (commit bd199eb) built the layouts again with the completed group, and its ``make
+signoff`` ran the check on the routed partition in both modes at SS and FF::
+
+   clock_crossings: PASS func slow: no path between cclk and dclk timed with clock latency
+   clock_crossings: PASS func fast: no path between cclk and dclk timed with clock latency
+   clock_crossings: PASS shift slow: no path between cclk and dclk timed with clock latency
+   clock_crossings: PASS shift fast: no path between cclk and dclk timed with clock latency
+
+Flat timing of those layouts reads the ``all_setup_ps`` row at -7.0 ps at SS, from ``scan_in[19]`` to a scan
+input in ``u_ch3``, a shift path (run record Outline recovery (release 1.2)). The sign-off command passed at both
+levels on them.

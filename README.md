@@ -8,80 +8,91 @@ ingress, the reference delay memories, the long-term learning engines, the packe
 
 ![routed top level](runs/pictures/dac_backend_routed.png)
 
-The routed top level of release 1.1 (commit fe90c2e), from its release run.
+The routed top level of release 1.2 (commit bd199eb), from its release run.
 
 ## Status
 
-Release 1.1 is commit fe90c2e. Both levels are signed off by the sign-off command: on a clean clone of that
-commit with an empty build folder, `make signoff` built both levels from the sources and gave SIGNOFF PASS at
-`dac_channel` and at `dac_backend`, and `signoff run signoff/LEVEL.toml --release` then gave SIGNOFF PASS at both
-levels. `signoff/pending` is empty. Every project check passed but one: the level counts find the partition's
-routed utilization at 55.97%, below the project's window of 56 to 60% around the specification's 58%, so
-`make signoff` ends with a failure. Release 1.1 keeps the outline of release 1.0 and takes 1,135 hold buffers out
-of the partition; returning to the window needs a smaller partition outline or a wider window, and neither was
-made (run record Release 1.1, section Verdicts).
+Release 1.2 is commit bd199eb. On a clean clone of that commit with an empty build folder, `make signoff` built both levels from the
+sources and gave SIGNOFF PASS at `dac_channel` and at `dac_backend`, and `signoff run signoff/LEVEL.toml --release`
+then gave SIGNOFF PASS at both levels. `signoff/pending` is empty. Every project check passed but one, so
+`make signoff` ended with exit status 1 and release 1.2 is **not signed off** by the project's definition. The
+abstract-against-flat check failed at the partitions' dclk pins (5.7 ps at SS against its 5 ps limit) because
+the flat reading counted the partition's dclk port wire into the pin arrival and the view into the insertion.
+The arrival at the sinks agrees within 2.0 ps. The check was corrected after the release (commit 14ea394) and
+passes on the release layouts, but no `make signoff` of a commit with the correction has run (run record
+Release 1.2, section Verdicts).
 
-Release 1.1 is release 1.0 with its hold and scan causes removed: the same RTL, outline, limits, testbench and
-constraint budgets, with the scan chains stitched again in order of the clock tree, no timing on the scan enable
-tree in the layout reading, and the top's hold repaired on its global routes with the kit's hold buffers; the hold
-margins were checked again against the measured error of the repair's estimate and stay at 12 ps in the partition
-and 20 ps at the top. Hold buffers fell from 1,680 to 545 in each
-partition and from 4,700 to 1,752 at the top, and power fell at both levels. The run records Hold and scan
-recovery (release 1.1) and Release 1.1 in `runs/` give the figures before and after, the attempts that were
-dropped, the verdicts and what went unchecked.
+Release 1.2 is release 1.1 on a smaller outline, derived again from release 1.1's routed cell area
+(specification, Outline after the hold recovery): the partition is 136.944 x 72.63 um and the top 589.68 x
+167.94 um (3.51:1), against 140.4 x 73.44 and 603.504 x 169.29 um before. The RTL, the testbench and the
+constraint budgets are those of release 1.1. The sample FIFO's crossing group now holds every register written
+with the entries and every register that they reach on the read side, so no path between cclk and dclk is timed
+with clock latency (run record Sample FIFO crossing group). A hold trim takes back the hold buffers that a path
+can spare, scan chains end at their scan outputs, and two power steps give the partition's spare setup slack to
+power, which keeps its power under release 1.1's. The integration notes give the settling time of `scan_en` at
+each level. The run records Outline recovery (release 1.2) and Release 1.2 in `runs/` give the figures before and
+after, the attempts that were dropped, the verdicts and what went unchecked.
 
-Nothing is open against a limit of the sign-off command. Figures that rest on the SRAMs' typical-only views (IR drop, power, and the
-timing and clock rows that touch an SRAM) are estimates. The planned size was corrected at RTL freeze to
-38,000 placed instances for the partition and 39,000 for the top (specification, section Planned size).
+The level counts are inside their windows at both levels (partition 57.9%, top 52.0% and 3.51:1), power is
+under release 1.1's at both levels (16.576 against 16.584 mW, 157.32 against 157.60 mW, estimates), and no path
+between cclk and dclk is timed with clock latency. Figures that rest on the SRAMs' typical-only views (IR drop,
+power, and the timing and clock rows that touch an SRAM) are estimates. The integration notes' power, IR drop,
+clock and hand-off view figures, other than the geometry and the scan enable settling times, still name
+release 1.1.
 
 The RTL is frozen. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ### Releases
 
 A clone carries no tags, so each release is named here by its commit. To build one, check out its commit
-into a clean folder with an empty build folder and run `make signoff`.
+into a clean folder with an empty build folder and run `make signoff`. Each release was judged against the
+locked limits of its own commit. Release 1.2's limits moved the die area goals to the new outline, so a
+rebuild of 1.0 or 1.1 beside the newer locked limits shows that difference in the sign-off command's lock
+check, and their dies lie outside the new goals.
 
 | release | commit | what it is |
 |---|---|---|
-| 1.1 | fe90c2e | release 1.0 with its hold and scan causes removed; run record Release 1.1 |
+| 1.2 | bd199eb | release 1.1 on an outline derived again from its recovered cell area; SIGNOFF PASS at both levels, but not signed off: make signoff failed on the abstract-against-flat check's clock pins; run record Release 1.2 |
+| 1.1 | fe90c2e | release 1.0 with its hold and scan causes removed. SIGNOFF PASS at both levels, but not signed off: the level counts failed on the partition's utilization (55.97%, window 56 to 60%); run record Release 1.1 |
 | 1.0 | 5bb68c2 | the first signed-off release; run record Release 1.0 |
 
 ### Memory
 
 A whole `make signoff` run alone was seen to peak at about 19 GB of used memory; in the release run of 1.1 it
-took 38 minutes on 15 cores. Its sign-off steps must not share the machine with another sign-off run: in the
+took 38 minutes on 15 cores, and 50 minutes in the release run of 1.2. Its sign-off steps must not share the machine with another sign-off run: in the
 release run of 1.0, and in the first attempt at the release run of 1.1 (the partition's `--release` run beside
 the top's sign-off step), the top's sign-off step was stopped by the out-of-memory killer on a 47 GB machine.
 Give `make signoff` the machine, or at least 20 GB to spare, and run the `--release` runs after it.
 
 ## Targets and results
 
-Every figure comes from the release run of commit fe90c2e: the sign-off command (its run in `make signoff` and its
+Every figure comes from the release run of commit bd199eb: the sign-off command (its run in `make signoff` and its
 `--release` run at both levels), or the project's own checks that `make signoff` ran (region table, flat timing,
-level counts), or `make hold-buffers` on the same layouts. Release 1.0's figures are in the run record Release 1.0.
+level counts). Release 1.1's figures are in the run record Release 1.1, and both releases side by side in the
+run record Outline recovery (release 1.2).
 
 | target | limit | result | run |
 |---|---|---|---|
 | throughput | 8 samples per channel per cycle | 8 | bench, test=workload |
 | ingress to DAC port latency | at most 10 cycles, equal in all channels | 9, spread 0 | bench, test=workload |
-| partition setup, SS with OCV | 0 ps or more | +31.3 ps | sign-off of dac_channel (slack) |
-| partition hold, SS and FF | 0 ps or more | +29.8 ps SS, +10.8 ps FF | sign-off of dac_channel (slack) |
-| top setup / hold | 0 ps or more | +14.0 / +6.7 ps (hold +24.7 ps at SS) | sign-off of dac_backend (slack) |
-| flat timing across the boundary | 0 ps or more | +126.9 ps setup, +43.9 ps hold (FF) | flat timing result |
-| dclk insertion, skew (partition) | 350 ps, 80 ps | 264.5 ps, 34.0 ps at SS | region table |
-| cclk through the hierarchy | 595 ps, 100 ps | 453.4 ps, 67.0 ps over every sink with the SRAMs, at SS | region table |
-| cclk planned trunk | M6 trunk, one M7 drop a slice | built; slice drops 229 to 252 ps and centre 191 ps from the pin at SS | region table |
-| DAC port registers to the clock mean | 25 ps | 10.7 ps (dclk), 19.3 ps (cclk ports) | region table |
-| utilization | partition 58%, top 52% | **55.97% (not met: the project's window is 56 to 60%)**, 51.8% | level counts |
-| outline | about 3.5:1; 10,200 to 10,400 and 101,000 to 103,000 um2 | 3.56:1; 10,311 and 102,167 um2 | level counts, sign-off goals |
-| SLVT share | at most 28% | 2.9% partition, 6.9% top, 3.7% over all levels | level counts |
+| partition setup, SS with OCV | 0 ps or more | +24.7 ps | sign-off of dac_channel (slack) |
+| partition hold, SS and FF | 0 ps or more | +31.0 ps SS, +10.9 ps FF | sign-off of dac_channel (slack) |
+| top setup / hold | 0 ps or more | +15.5 / +6.2 ps (hold +25.1 ps at SS) | sign-off of dac_backend (slack) |
+| flat timing across the boundary | 0 ps or more | +90.7 ps setup, +36.0 ps hold (FF) | flat timing result |
+| dclk insertion, skew (partition) | 350 ps, 80 ps | 279.6 ps, 17.5 ps at SS | region table |
+| cclk through the hierarchy | 595 ps, 100 ps | 449.8 ps, 77.3 ps over every sink with the SRAMs, at SS | region table |
+| cclk planned trunk | M6 trunk, one M7 drop a slice | built; slice drops 225 to 245 ps and centre 187 ps from the pin at SS | region table |
+| DAC port registers to the clock mean | 25 ps | 5.9 ps (dclk), 19.6 ps (cclk ports) | region table |
+| utilization | partition 58%, top 52% | 57.9%, 52.0% | level counts |
+| outline | about 3.5:1; 9,800 to 10,100 and 97,500 to 100,500 um2 | 3.51:1; 9,946 and 99,031 um2 | level counts, sign-off goals |
+| SLVT share | at most 28% | 1.8% partition, 6.7% top, 2.8% over all levels | level counts |
 | channels between partitions | at most 10 um | 8.2 um | level counts |
-| M7 reserved for the chip | a third | 33.5%, all 56 stripes open in the abstract | level counts, hand-off view reader |
-| static IR drop | 0.5% partition, 1.5% top | 0.41%, 1.04% (estimates) | sign-off power and IR |
+| M7 reserved for the chip | a third | 33.4%, all 54 stripes open in the abstract | level counts, hand-off view reader |
+| static IR drop | 0.5% partition, 1.5% top | 0.39%, 1.15% (estimates) | sign-off power and IR |
 | mutants | 85% (26 of 30), control 70% | 30 of 30 and 19 of 20; 28 of 30 and 19 of 20 at the top | sign-off of each level (mutants) |
-| power at TT on the workload | none; not to rise in 1.1 | 16.58 mW partition (16.79 in 1.0), 157.60 mW top with partitions (158.92) (estimates) | sign-off power |
-| hold buffers | at least halved in 1.1 | 545 partition (1,680 in 1.0), 1,752 top (4,700) | make hold-buffers |
-| placed instances (planned size) | 38,000 partition, 39,000 top | 36,085 and 36,998 | sign-off of each level |
+| power at TT on the workload | none; not above release 1.1 | 16.576 mW partition (16.584 in 1.1), 157.32 mW top with partitions (157.60) (estimates) | sign-off power |
+| placed instances (planned size) | 38,000 partition, 39,000 top | 35,854 and 37,259 | sign-off of each level |
+| abstract against flat | 5 ps | dclk pins 5.7 ps at SS by the released check (**failed**); arrival at the sinks within 2.0 ps | abstract-vs-flat |
 
 The run records are in `runs/`, with a row in its table for every layout run that decided something.
 
