@@ -9,8 +9,8 @@ gives what you need to place the block, feed it, route over it, clock it, bring 
 ports, word formats and registers are in the interface specification, and the reasons for the floorplan and
 the clocking are in the specification.
 
-The geometry comes from the layouts of release 1.2 (commit f8b25d8), and the timing, power and clock figures
-are marked where they still come from release 1.1 (commit fe90c2e). Every power, IR drop and timing figure that
+Every figure comes from the release run of release 1.2 (commit 7b14e8e): its layouts, the sign-off command's
+runs of both levels and the project's checks in that run's ``make signoff``. Every power, IR drop and timing figure that
 includes the SRAMs rests on their typical-only views, and every figure taken through a timing view rather than
 the layout is an abstract's. Both kinds are marked as estimates.
 
@@ -130,8 +130,8 @@ straps at least as densely as the bump array that the block is signed off with.
 The sign-off configuration of the top lists these feed points, written by ``scripts/bump_sources.py`` from
 the routed DEF. A sparser feed raises the drop, because thin M9 and M8 straps spread the current from each
 bump. The static drop is shared between the levels: 0.5% of the supply inside a partition, from its M6 pins,
-and 1.5% in the top, from the bumps, so that the two stay within the chip's 2% per rail. The drop and power
-figures below are still those of release 1.1, and the worst places are given in its coordinates.
+and 1.5% in the top, from the bumps, so that the two stay within the chip's 2% per rail. The worst places are
+given in the coordinates of each level.
 
 .. list-table::
    :header-rows: 1
@@ -143,14 +143,15 @@ figures below are still those of release 1.1, and the worst places are given in 
      - Worst place
    * - partition, from its M6 pins
      - 0.5%
-     - 0.41%
      - 0.39%
-     - cclk leaf buffers under the FIFO, (73.3, 58.6) and (89.5, 58.3) um
+     - 0.33%
+     - VDD: input buffers at the east end of the south edge, (134.8, 7.3) um; VSS: cclk leaf buffers along
+       the row at y = 57.2 um, (29.9, 57.2) and (7.8, 57.2) um
    * - top, from the bumps
      - 1.5%
-     - 1.04%
-     - 1.04%
-     - the reference SRAM of slice 2, (318.7, 102.5) um
+     - 1.06%
+     - 1.15%
+     - the reference SRAMs of slice 0, at (12.8, 102.5) um for VDD and (12.8, 134.9) um for VSS
 
 The drop is taken at TT on the power of the testbench's workload. The power below is the sign-off
 command's, at TT and 1.0 GHz on the same workload, with each partition counted at the power of its own run.
@@ -164,8 +165,8 @@ command's, at TT and 1.0 GHz on the same workload, with each partition counted a
      - Top with four partitions
    * - functional (estimates)
      - TT, 1.0 GHz, the testbench's workload
-     - 16.6 mW
-     - 157.6 mW
+     - 16.58 mW
+     - 157.32 mW
    * - scan shift
      - 100 MHz on every clock, every flop shifting
      - not measured
@@ -217,27 +218,27 @@ transition, which is what a tree builder at the chip reads. They carry no on-chi
      - Clock tree path, top's view (estimate)
    * - ``cclk``
      - SS
-     - 453.4 ps
-     - 47.1 ps
-     - 326.0 to 393.9 ps
+     - 445.7 ps
+     - 40.1 ps
+     - 312.3 to 402.6 ps
    * - ``cclk``
      - FF
-     - 290.3 ps
-     - 41.6 ps
-     - 179.1 to 231.3 ps
+     - 282.1 ps
+     - 36.2 ps
+     - 171.5 to 226.6 ps
    * - ``dclkN``
      - SS
-     - 264.5 ps
-     - 34.0 ps
-     - 199.6 to 246.4 ps
+     - 279.6 ps
+     - 17.5 ps
+     - 214.7 to 247.2 ps
    * - ``dclkN``
      - FF
-     - 148.1 ps
-     - 27.9 ps
-     - 108.2 to 141.4 ps
+     - 160.3 ps
+     - 16.3 ps
+     - 124.5 to 147.0 ps
 
-These figures come from the release layouts of commit fe90c2e (the flat timing result and the region table,
-whose dclk rows time the partition from its pin). The specification's limits are 595 ps of insertion and 100 ps of skew for cclk over every
+These figures come from the release run of commit 7b14e8e: the flat timing result for cclk, the region table
+for dclk (whose dclk rows time the partition from its pin) and ``make handoff-views`` for the views. The specification's limits are 595 ps of insertion and 100 ps of skew for cclk over every
 sink, and 350 ps and 80 ps for each dclk inside its partition. cclk runs on an M6 trunk along the north band
 with one drop into each slice, and each partition's write side lands among the top's own registers at both
 corners.
@@ -363,8 +364,8 @@ Keep ``scan_en`` stable for at least 252 ps at SS and 174 ps at FF after the las
 before it changes. Its earliest arrival at the top's own registers (165.5 ps at SS, 84.9 ps at FF) comes
 before their clock, while inside the partitions it arrives after their clock at both corners.
 
-These figures come from the release 1.2 layouts (commit bd199eb), read as their sign-off netlists and
-extracted parasitics, and were measured by ``make scan-en-arrival`` in that release's ``make signoff``.
+These figures come from the release 1.2 layouts, read as their sign-off netlists and extracted parasitics,
+and were measured by ``make scan-en-arrival`` in the ``make signoff`` of the release run of commit 7b14e8e.
 Per pin figures are in ``build/checks/scan_en/LEVEL_CORNER/pins.tsv``.
 
 Hand-off views
@@ -373,7 +374,8 @@ Hand-off views
 ``make handoff`` builds both levels to GDS if needed and collects their views in ``build/handoff/LEVEL/``.
 To rebuild and sign off a release, check out its commit (the README lists each release by version and commit)
 into a clean folder with an empty build folder and run ``make signoff``. Run alone, it was seen to peak at about
-19 GB of used memory, and it took 38 minutes on 15 cores for release 1.1. Give it the machine: a second sign-off
+19 GB of used memory. It took 38 minutes on 15 cores for release 1.1, and 91 minutes on 15 cores in the release
+run of 1.2, of which the design rule check of the top took 44 minutes. Give it the machine: a second sign-off
 run beside it had the top's sign-off step stopped by the out-of-memory killer on a 47 GB machine, in the release
 runs of 1.0 and 1.1 alike.
 
@@ -412,8 +414,7 @@ port tables, its supply pins and obstructions, the reserved M7 stripes, each vie
 arcs and the clock tree paths, and each mode's clocks and case analysis. It also checks that the fast view's
 clock-to-output delays lie below the slow view's. It reads ``build/handoff/`` once ``make handoff`` has filled
 it, and each level's views and constraints before that. The table gives what it read from the views of both
-levels, the abstract rows from release 1.2 (commit f8b25d8) and the other rows still from release 1.1
-(commit fe90c2e).
+levels in the release run of commit 7b14e8e.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +427,7 @@ levels, the abstract rows from release 1.2 (commit f8b25d8) and the other rows s
      - 589.68 x 167.94 um, 4,583 pins on M5, 499 north and 4,084 south, as the port tables
    * - abstract: supplies and obstructions
      - VDD and VSS on M6, M1 to M6 closed over the whole partition, M7 free
-     - VDD (79 straps) and VSS (80 straps) on M9, M1 to M6 closed over the core, M7 obstructed over 12.5% of
+     - VDD (79 straps) and VSS (80 straps) on M9, M1 to M6 closed over the core, M7 obstructed over 12.4% of
        the core, every reserved stripe left open
    * - timing views: pins, clock pins, arcs
      - 1,303 pins, clock pins ``cclk`` and ``dclk``, setup and hold at 257 inputs, clock-to-output at all
@@ -437,22 +438,28 @@ levels, the abstract rows from release 1.2 (commit f8b25d8) and the other rows s
        no check
    * - timing views: clock tree paths at a 20 ps transition, SS and FF, without on-chip variation
        (estimates)
-     - ``cclk`` 124.1 to 141.3 ps and 70.5 to 85.1 ps, ``dclk`` 199.2 to 245.8 ps and 107.9 to 141.0 ps
-     - ``cclk`` 326.0 to 393.9 ps and 179.1 to 231.3 ps, ``dclkN`` 199.6 to 246.4 ps and 108.2 to 141.4 ps
+     - ``cclk`` 123.4 to 144.4 ps and 70.5 to 86.2 ps, ``dclk`` 213.7 to 246.2 ps and 123.7 to 146.2 ps
+     - ``cclk`` 312.3 to 402.6 ps and 171.5 to 226.6 ps, ``dclkN`` 214.7 to 247.2 ps and 124.5 to 147.0 ps
    * - fast view against the slow one
-     - clock-to-output at most 68% of the slow view's
-     - clock-to-output at most 66% of the slow view's
+     - clock-to-output at most 56% of the slow view's
+     - clock-to-output at most 71% of the slow view's
    * - constraints
      - cclk and dclk at 1,000 ps (functional, ``scan_en`` = 0) and 10,000 ps (shift, ``scan_en`` = 1)
      - cclk and ``dclk0`` to ``dclk3`` at 1,000 ps (functional, ``scan_en`` = 0) and 10,000 ps (shift,
        ``scan_en`` = 1)
 
 The partition's timing view was also timed against its layout, by timing the top's boundary paths once
-through the view and once flat (run record Abstract against flat timing of the partition's boundary). The
-worst path of every boundary group agrees within 2.7 ps at SS and FF, except for the hold of the cclk inputs
-at SS, where the view is up to 6.1 ps pessimistic. At single pins the view is at most 3.6 ps optimistic and up
-to 21.2 ps pessimistic (``make abstract-vs-flat`` in the release run of 1.1). Its clock tree paths carry no on-chip variation, so use the flat insertion above when you
-budget the chip's clock.
+through the view and once flat (run record Abstract against flat timing of the partition's boundary). In the
+release run of commit 7b14e8e (``make abstract-vs-flat``), the worst path of every boundary group and partition
+agrees within 3.9 ps at SS and 2.7 ps at FF, except for the hold of ``u_ch1``'s cclk inputs at SS, where the
+view is 5.3 ps pessimistic. At single pins the view is at most 2.8 ps optimistic at SS and 2.4 ps at FF. It is
+up to 17.7 ps pessimistic at SS and 9.3 ps at FF (hold of ``smp_ref[15]``). The check's table also shows
+142.6 ps and 59.8 ps at the setup of ``u_ch3/cmd_data[28]`` and ``[31]`` at SS, but the worst flat path
+through those pins (159.6 and 239.4 ps of slack) lies within 1.3 and 3.0 ps of the view: the flat reading
+credits a pin only with the endpoints whose worst path passes it, and the worst path at the register that
+both reach comes through ``cmd_data[24]``. At each clock pin, pin and insertion together, the view
+agrees with flat timing within 2.0 ps at SS and 1.9 ps at FF. Its clock tree paths carry no on-chip
+variation, so use the flat insertion above when you budget the chip's clock.
 
 The top's abstract leaves all 54 reserved M7 stripes open. The stripe between x = 295.424 and 299.072 um lies
 0.088 um east of its place in the pattern, clear of a supply strap that the power grid adds in the channel
@@ -461,9 +468,15 @@ between partitions 1 and 2.
 Open items
 ----------
 
-Both levels passed the sign-off command's run of release 1.1. One of the project's own checks was not met in
-that release: the partition's routed utilization was 55.97%, below the window of 56 to 60% that the level
-counts hold it to around the specification's 58%, because release 1.1 removed 1,135 hold buffers from the
-partition at the outline of release 1.0. The outline of release 1.2 is sized to give that area back
-(specification, Outline after the hold recovery). The figures that rest on the SRAMs' typical-only views are
-estimates, and shift-mode power was not measured.
+Release 1.2 (commit 7b14e8e) is signed off: its ``make signoff`` from a clean checkout ended with exit status 0,
+with SIGNOFF PASS at both levels and every project check passing, and the sign-off command's ``--release`` run
+passed at both levels. Release 1.1 was not signed off, since its partition's routed utilization (55.97%) lay
+under the level counts' window of 56 to 60%; the outline of release 1.2 is sized to give that area back
+(specification, Outline after the hold recovery).
+
+The figures that rest on the SRAMs' typical-only views are estimates, and shift-mode power was not measured.
+The partition's power is 0.008 mW under release 1.1's, less than the spread between layout runs. The top's
+``scan_en`` reaches the partitions through chains of 14 to 25 repair buffers rather than a built tree, which
+sets the settling times above. The mean dclk arrival at each partition's registers is 22 ps later at SS than
+in release 1.1 (249.7 against 227.1 ps from the pin), with a lower latest insertion (279.6 against 291.4 ps)
+and less skew, inside the 350 ps limit; the cause of the later mean is not traced.

@@ -660,6 +660,50 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - 0
      - n/r
      - n/r
+   * - Release 1.2, first run: make signoff (exit status 1) and --release (sign-off command)
+     - bd199eb
+     - dac_channel
+     - GDS
+     - +24.7
+     - 0
+     - +10.9
+     - 1 over the adjusted capacity, 0 short of tracks
+     - 0
+     - 35,854
+     - 5,465
+   * - Release 1.2, first run: make signoff (exit status 1) and --release (sign-off command)
+     - bd199eb
+     - dac_backend
+     - GDS
+     - +15.5
+     - 0
+     - +6.2
+     - 1 over the adjusted capacity, 0 short of tracks
+     - 0
+     - 37,259
+     - 4,606
+   * - Release 1.2: make signoff (exit status 0) and --release (sign-off command)
+     - 7b14e8e
+     - dac_channel
+     - GDS
+     - +24.7
+     - 0
+     - +10.9
+     - 1 over the adjusted capacity, 0 short of tracks
+     - 0
+     - 35,854
+     - 5,465
+   * - Release 1.2: make signoff (exit status 0) and --release (sign-off command)
+     - 7b14e8e
+     - dac_backend
+     - GDS
+     - +15.5
+     - 0
+     - +6.2
+     - 1 over the adjusted capacity, 0 short of tracks
+     - 0
+     - 37,259
+     - 4,606
 
 Records:
 

@@ -171,7 +171,7 @@ Before and after
 ----------------
 
 From the sign-off runs of release 1.1 (commit fe90c2e, built again from that commit; every figure equals its
-release record) and the release run of 1.2 (commit bd199eb), the level counts and the region table that each
+release record) and the release runs of 1.2 (commits bd199eb and 7b14e8e, which gave the same figures), the level counts and the region table that each
 ``make signoff`` wrote. Power and IR drop are estimates, since they rest on the SRAMs' typical-only views.
 
 .. list-table::
@@ -214,9 +214,9 @@ release record) and the release run of 1.2 (commit bd199eb), the level counts an
      - 4,605.8 um2
    * - hold buffers (make hold-buffers, FF)
      - 545 (other input ports 483, scan 47, functional 15)
-     - not counted
+     - 499 (other input ports 424, scan 59, functional 16)
      - 1,752 (ingress 958, functional 473, scan 265, outputs 56)
-     - not counted
+     - 2,258 (ingress 1,157, functional 751, scan 297, outputs 53)
    * - worst setup, SS / FF
      - +31.3 / +193.9 ps
      - +24.7 / +183.7 ps
@@ -381,14 +381,19 @@ release 1.1 on the sample FIFO path that the completed crossing group now bounds
 Not run or not met
 ------------------
 
-- ``make signoff`` of release 1.2 ended with exit status 1: the abstract-against-flat check failed at the
-  partitions' dclk pins, 5.7 ps at SS and 5.4 ps at FF against its 5 ps limit. The flat run reads a clock pin at
-  the first cells behind it, so the partition's dclk port wire (3.7 ps at SS) counted into the pin there and into
-  the insertion in the view. Judged by the arrival at the sinks, the view and flat timing agree within 2.0 ps at
-  SS and 1.9 ps at FF. The check was corrected after the release (commit 14ea394) and passes on the release
-  layouts, with its bad-input case still refused, but no ``make signoff`` of a commit with the corrected check
-  was run, so release 1.2 is not signed off by the project's definition.
-- The hold buffers of the 1.2 layouts were not counted by class (``make hold-buffers`` was not run on them).
+- The first ``make signoff`` of release 1.2 (commit bd199eb) ended with exit status 1: the abstract-against-flat
+  check failed at the partitions' dclk pins, 5.7 ps at SS and 5.4 ps at FF against its 5 ps limit. The flat run
+  reads a clock pin at the first cells behind it, so the partition's dclk port wire (3.7 ps at SS) counted into
+  the pin there and into the insertion in the view. Judged by the arrival at the sinks, the view and flat timing
+  agree within 2.0 ps at SS and 1.9 ps at FF. The check was corrected (commit 14ea394), and the second release
+  run, of commit 7b14e8e, built the same layouts and ended with exit status 0 (run record Release 1.2).
+- The hold buffers of the 1.2 layouts were counted by class after the release run (``make hold-buffers`` in
+  the release build of commit 7b14e8e). The partition has 46 fewer than in release 1.1, but the top has 506 more
+  (2,258 against 1,752): 199 more on the ingress inputs (1,155 from ``ing_data`` to the ingress registers,
+  three a bit) and 278 more on paths between registers (325 of the top's buffers lie between the packet lane's
+  command register and the channel interfaces). 1,988 of the top's buffers sit on paths with more than 30 ps of
+  hold slack at FF in this reading, so FF did not set them there; which corner or estimate did was not examined.
+  The cause of the rise was not traced; the top's power stayed under release 1.1's.
 - The partition's power lies 0.008 mW under release 1.1's, less than the spread between layout runs.
 - The dclk tree of the new partition is 22 ps longer at SS than release 1.1's (249.7 ps against 227.1 ps mean),
   with less skew. Its cause was not traced.

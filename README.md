@@ -8,19 +8,18 @@ ingress, the reference delay memories, the long-term learning engines, the packe
 
 ![routed top level](runs/pictures/dac_backend_routed.png)
 
-The routed top level of release 1.2 (commit bd199eb), from its release run.
+The routed top level of release 1.2 (commit 7b14e8e), from its release run.
 
 ## Status
 
-Release 1.2 is commit bd199eb. On a clean clone of that commit with an empty build folder, `make signoff` built both levels from the
-sources and gave SIGNOFF PASS at `dac_channel` and at `dac_backend`, and `signoff run signoff/LEVEL.toml --release`
-then gave SIGNOFF PASS at both levels. `signoff/pending` is empty. Every project check passed but one, so
-`make signoff` ended with exit status 1 and release 1.2 is **not signed off** by the project's definition. The
-abstract-against-flat check failed at the partitions' dclk pins (5.7 ps at SS against its 5 ps limit) because
-the flat reading counted the partition's dclk port wire into the pin arrival and the view into the insertion.
-The arrival at the sinks agrees within 2.0 ps. The check was corrected after the release (commit 14ea394) and
-passes on the release layouts, but no `make signoff` of a commit with the correction has run (run record
-Release 1.2, section Verdicts).
+Release 1.2 is commit 7b14e8e, and it is **signed off**. On a clean clone of that commit with an empty build
+folder, `make signoff` built both levels from the sources, gave SIGNOFF PASS at `dac_channel` and at
+`dac_backend`, ran every project check and every check's bad-input case, and ended with exit status 0.
+`signoff run signoff/LEVEL.toml --release` then gave SIGNOFF PASS at both levels. `signoff/pending` is empty.
+The first release run, of commit bd199eb, built the same layouts but ended with exit status 1, since the
+abstract-against-flat check read the partitions' dclk port wire into the pin arrival on the flat side and
+into the insertion in the view; the check was corrected to judge the arrival at the sinks (commit 14ea394)
+before this run (run record Release 1.2).
 
 Release 1.2 is release 1.1 on a smaller outline, derived again from release 1.1's routed cell area
 (specification, Outline after the hold recovery): the partition is 136.944 x 72.63 um and the top 589.68 x
@@ -36,9 +35,21 @@ after, the attempts that were dropped, the verdicts and what went unchecked.
 The level counts are inside their windows at both levels (partition 57.9%, top 52.0% and 3.51:1), power is
 under release 1.1's at both levels (16.576 against 16.584 mW, 157.32 against 157.60 mW, estimates), and no path
 between cclk and dclk is timed with clock latency. Figures that rest on the SRAMs' typical-only views (IR drop,
-power, and the timing and clock rows that touch an SRAM) are estimates. The integration notes' power, IR drop,
-clock and hand-off view figures, other than the geometry and the scan enable settling times, still name
-release 1.1.
+power, and the timing and clock rows that touch an SRAM) are estimates. The integration notes' figures come from the
+release run of commit 7b14e8e.
+
+Open, and listed in the run records Release 1.2 and Outline recovery (release 1.2): the partition's power lies
+only 0.008 mW under release 1.1's, less than the spread between layout runs; the top's `scan_en` reaches the
+partitions through chains of repair buffers rather than a balanced tree, which sets its settling time
+(integration notes, Scan enable settling); the mean dclk arrival in the partition is 22 ps later than in
+release 1.1, with a lower latest insertion and less skew, and its cause is not traced; the abstract-against-flat
+check's single-pin column can show a pin far more pessimistic than it is (142.6 ps at `u_ch3/cmd_data[28]`,
+where the worst flat path through the pin is within 1.3 ps of the view), since flat timing credits a pin only
+with the endpoints whose worst path passes it (run record Release 1.2); the FF library
+list loads two versions of the SIMPLE RVT library; flat timing's informational row of all setup paths reads
+-7.0 ps at SS on a shift path that the functional mode times in one cycle; four mutants survive, judged by
+reading the RTL (run record Mutants at both levels); the top holds 2,258 hold buffers against release 1.1's
+1,752, a rise not traced (run record Outline recovery (release 1.2)); shift-mode power was not measured.
 
 The RTL is frozen. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
@@ -52,23 +63,24 @@ check, and their dies lie outside the new goals.
 
 | release | commit | what it is |
 |---|---|---|
-| 1.2 | bd199eb | release 1.1 on an outline derived again from its recovered cell area; SIGNOFF PASS at both levels, but not signed off: make signoff failed on the abstract-against-flat check's clock pins; run record Release 1.2 |
+| 1.2 | 7b14e8e | release 1.1 on an outline derived again from its recovered cell area; signed off: make signoff exit status 0 with SIGNOFF PASS at both levels, and --release passed at both levels. Its first release run, of bd199eb, made the same layouts but failed the abstract-against-flat check at the clock pins; run record Release 1.2 |
 | 1.1 | fe90c2e | release 1.0 with its hold and scan causes removed. SIGNOFF PASS at both levels, but not signed off: the level counts failed on the partition's utilization (55.97%, window 56 to 60%); run record Release 1.1 |
 | 1.0 | 5bb68c2 | the first signed-off release; run record Release 1.0 |
 
 ### Memory
 
 A whole `make signoff` run alone was seen to peak at about 19 GB of used memory; in the release run of 1.1 it
-took 38 minutes on 15 cores, and 50 minutes in the release run of 1.2. Its sign-off steps must not share the machine with another sign-off run: in the
+took 38 minutes on 15 cores, and in the two release runs of 1.2 50 and 91 minutes (in the second, the top's
+design rule check alone took 44 minutes). Its sign-off steps must not share the machine with another sign-off run: in the
 release run of 1.0, and in the first attempt at the release run of 1.1 (the partition's `--release` run beside
 the top's sign-off step), the top's sign-off step was stopped by the out-of-memory killer on a 47 GB machine.
 Give `make signoff` the machine, or at least 20 GB to spare, and run the `--release` runs after it.
 
 ## Targets and results
 
-Every figure comes from the release run of commit bd199eb: the sign-off command (its run in `make signoff` and its
+Every figure comes from the release run of commit 7b14e8e: the sign-off command (its run in `make signoff` and its
 `--release` run at both levels), or the project's own checks that `make signoff` ran (region table, flat timing,
-level counts). Release 1.1's figures are in the run record Release 1.1, and both releases side by side in the
+level counts, abstract against flat). The first release run, of commit bd199eb, gave the same figures. Release 1.1's figures are in the run record Release 1.1, and both releases side by side in the
 run record Outline recovery (release 1.2).
 
 | target | limit | result | run |
@@ -92,7 +104,7 @@ run record Outline recovery (release 1.2).
 | mutants | 85% (26 of 30), control 70% | 30 of 30 and 19 of 20; 28 of 30 and 19 of 20 at the top | sign-off of each level (mutants) |
 | power at TT on the workload | none; not above release 1.1 | 16.576 mW partition (16.584 in 1.1), 157.32 mW top with partitions (157.60) (estimates) | sign-off power |
 | placed instances (planned size) | 38,000 partition, 39,000 top | 35,854 and 37,259 | sign-off of each level |
-| abstract against flat | 5 ps | dclk pins 5.7 ps at SS by the released check (**failed**); arrival at the sinks within 2.0 ps | abstract-vs-flat |
+| abstract against flat | 5 ps | arrival at the sinks within 2.0 ps at every clock pin; boundary groups' worst paths within 3.9 ps, but for 5.3 ps pessimistic on u_ch1's cclk input hold at SS | abstract-vs-flat |
 
 The run records are in `runs/`, with a row in its table for every layout run that decided something.
 
