@@ -53,8 +53,10 @@ every path was already bound. With the completed group every session passes::
 ``make clock-crossings-case`` puts the group of release 1.1 back into a copy of the functional constraints, and
 the check refuses it with the first line above.
 
-The release run of 1.2 (commit bd199eb) built the layouts again with the completed group, and its ``make
-signoff`` ran the check on the routed partition in both modes at SS and FF::
+The release runs of 1.2 (commits bd199eb and 7b14e8e) built the layouts again with the completed group, and
+each ``make signoff`` ran the check on the routed partition in both modes at SS and FF and printed the lines
+below. In the run of 7b14e8e its tables count 70,756 setup paths from cclk to dclk and 2,098 from dclk to cclk
+under the bound in each mode and corner, and none timed with clock latency::
 
    clock_crossings: PASS func slow: no path between cclk and dclk timed with clock latency
    clock_crossings: PASS func fast: no path between cclk and dclk timed with clock latency
