@@ -22,6 +22,38 @@ vectors:
 model-test:
 	$(PYTHON) -m model.test_model
 
+# the pair mask ECO's sources: the frozen RTL, model and testbench with the ECO's patches, under build/
+ECO_SRC := $(BUILD)/eco/pair_mask/src
+ECO_PATCHES := $(sort $(wildcard eco/pair_mask/*.patch))
+ECO_BASE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/* tb/vectors/* model/*.py))
+$(eval $(call stamp_rule,eco-src,$(ECO_PATCHES) $(ECO_BASE_FILES)))
+
+$(ECO_SRC)/patched: $(call stamp,eco-src)
+	@echo "eco-src: applying $(words $(ECO_PATCHES)) patches to a copy of rtl, tb and model"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco-src: $$patch does not apply" >&2; exit 1; }; \
+	done
+	find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | grep . && { echo "eco-src: patch leftovers" >&2; exit 1; } || true
+	touch $@
+
+.PHONY: eco-src bench-pair_mask mutants-pair_mask coverage-pair_mask model-test-pair_mask
+eco-src: $(ECO_SRC)/patched
+
+model-test-pair_mask: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && $(PYTHON) -m model.test_model
+
+bench-pair_mask: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/dac_backend_pair_mask.toml --only lock,design,bench --out $(BUILD)/signoff/dac_backend_pair_mask.bench
+
+mutants-pair_mask: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/dac_backend_pair_mask.toml --only mutants --out $(BUILD)/signoff/dac_backend_pair_mask.mutants
+
+coverage-pair_mask: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/dac_backend_pair_mask.toml --only coverage --out $(BUILD)/signoff/dac_backend_pair_mask.coverage
+
 # bench on the RTL at both levels (the partition is tested where it stands, in the top's bench)
 bench:
 	for level in $(LEVELS); do \

@@ -474,6 +474,11 @@ Each channel has its own set, selected by the packet's channel field.
      - STEPS
      - r
      - [15:0] trim steps sent, wrapping
+   * - 7 to 10
+     - PAIR_MASK0 to PAIR_MASK3
+     - rw
+     - [15:0] of PAIR_MASKn hold pairs 16n to 16n + 15 out of the trim update's steps. Reset 0 by the cclk reset
+       only. Added by the pair mask ECO (release 1.3); specification, section Pair mask (release 1.3)
 
 Status lane
 ===========
@@ -804,6 +809,10 @@ free.
    * - SWEEPS
      - a write while an update runs
      - the running update is not affected, and the next one starts on the new value
+   * - PAIR_MASKn (release 1.3)
+     - a write while an update runs
+     - the pairs whose mask bit is looked up after the write use the new bit, the others keep their outcome
+       (specification, section Pair mask (release 1.3))
    * - LEARN bit 0
      - cleared while an update runs
      - the update finishes, and dump words from then on are dropped

@@ -1174,3 +1174,126 @@ bench is this bench, so the same runs reset the partition's ports at both levels
 
 The project's own scripts add a four-state simulation of the reset in which no control output is unknown, the scan
 chain flush, flat timing across the hierarchy, and the region table.
+
+Pair mask (release 1.3)
+=======================
+
+Release 1.3 adds a mask to each channel's trim update, so that you can hold single pairs out of learning while
+the other pairs of the channel go on learning. A pair whose switch cell or delay line is faulty, or whose code
+rests at 0 or 63, no longer forces you to stop the whole engine (LEARN bit 0). The change is made as a functional
+ECO on the routed top of release 1.2. The partitions, the ports, the other registers, the latency, the throughput
+and the store layout do not change.
+
+Function
+--------
+
+Each channel has four more top registers, PAIR_MASK0 to PAIR_MASK3 (numbers 7 to 10). Bits [15:0] of PAIR_MASKn
+stand for pairs 16n to 16n + 15, bit 0 for the lowest. The registers are read and written like the other top
+registers and reset to 0 with the cclk reset.
+
+A pair whose bit is set gets no step command in an update, and STEPS does not count it. The engine still reads the
+pair's four words, sets their cleared flags and forms the pair's total exactly as before, so the store, the order of
+the update's reads and its end are unchanged. The masked pair's total frees its place in the step queue as a total
+under the threshold does. The update end is still sent, so the partition's mean hold still moves a masked pair's code
+together with every other code. With all 64 bits set, an update reads and clears every word, sends no step and
+sends its update end, and UPDATES counts it.
+
+The engine looks up a pair's mask bit in the cycle in which the data of the pair's fourth word (phase 3) stands in
+its word register, and registers the result beside the pair's total. A mask write takes effect at the clock edge
+at which its packet leaves the request queue. If that edge comes before the lookup cycle, or is the edge that
+starts it, the write decides the pair's outcome in the running update. A write at any later edge acts from the
+next update on. Pairs looked up before the write keep the outcome they already have, and every pair looked up after
+it sees the new bit. The boundary is thus one cycle wide for each pair, and a write between two updates acts on the
+whole of the next one.
+
+The masks belong to the cclk domain. A dclk reset of channel N alone keeps channel N's masks, and packets for them
+are answered and carried out during that reset, as for the other top registers. Only the cclk reset clears them.
+A mask write in the first cycle after the cclk reset ends is taken once the packet port is ready, at most 4 cycles
+after the release, and lands like any other write.
+
+Registers, clocks and gates
+---------------------------
+
+The 256 mask flops sit in the packet unit with the other top registers. They are clocked by the ungated cclk,
+so they belong to the top logic region and take no clock gate. A mask write therefore lands whether or not the
+learning engine's clock is running, in particular while its gate is off with the engine disabled. The lookup adds
+one flop to each engine, ``total_live``, on the engine's gated clock, beside ``total_valid`` in the learning engine
+region. It loads only while the engine is active, since a fourth word is registered only then.
+
+The lookup is a 64-to-1 selection of the mask by the pair number held in the word register, and ends in that flop.
+The threshold compare's path from the pair total to the step queue and the credit count gains no logic, because
+``total_live`` takes the place of ``total_valid`` in the step condition. The read multiplexer of the packet unit
+gains four inputs for each channel, behind the channel select.
+
+Scan
+----
+
+The 260 new flops become scan flops and join the top's two cclk chains. Each is spliced into the chain just ahead of
+a flop of that chain on the clock tree leaf that the new flop hangs on, so every scan input is still fed from a flop
+on the same leaf and the chains keep the order of clock arrival. The scan ports and the chain count do not change.
+Each chain grows by the new flops that it takes, and the scan flush reads the lengths from the ECO's netlist.
+
+ECO steps
+---------
+
+The ECO starts from the routed database of release 1.2 and changes only what the patch needs:
+
+1. The patched RTL is synthesized with the base script and settings.
+2. The fan-in cones of the changed registers are copied into the database. The routed design's registers keep
+   their names, kinds and scan inputs, and the gates that no register uses any more are removed.
+3. The new cells are placed in the gaps with every base cell held in place, and the new flops are made scan
+   flops.
+4. Each new flop is hung on the nearest leaf of its region's existing cclk tree, which is not rebuilt, and is
+   stitched into its chain.
+5. The touched nets are routed again, and timing, hold and slew are repaired on new and touched cells only.
+6. Antennas, fill, the GDS and the timing and abstract views follow as for the base.
+
+Targets
+-------
+
+The targets were derived before the ECO's first layout run, from the patch's synthesis and from the netlist
+step (step 2), which places nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Figure
+     - Target
+     - Derivation
+   * - patch cells
+     - 1,363
+     - the patched RTL synthesizes to 22,090 cells against the base's 20,727, of them 260 registers
+   * - ``cells_added``
+     - at most 2,726
+     - twice the patch's synthesized cells
+   * - ``cells_moved``
+     - 0
+     - no base cell moves
+   * - ``nets_rerouted``
+     - at most 4,444
+     - twice the 1,702 nets whose pins the netlist step changes, plus two nets for each of the 260 new flops' scan
+       and clock connections
+   * - every other limit of the top
+     - as before
+     - the locked limits are the base's
+
+Verification
+------------
+
+The ECO's testbench is the base testbench with one run added, ``pair_mask``. Every run and check of the base
+testbench stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``pair_mask``
+     - masked pairs get no steps while the other pairs learn, with a different mask in each channel, and STEPS
+       counts only the steps sent. An all-ones mask reads and clears every word, sends no step and sends the update
+       end. Reads return each register's reset value and each written value. A mask write in the first cycle
+       after the cclk reset ends lands once. A dclk reset of one channel alone in mid-traffic keeps that
+       channel's masks and the other channels' learning. A mask write is offered at successive cycles across a
+       pair's lookup in a running update, and the pair's outcome changes exactly once, at the boundary cycle

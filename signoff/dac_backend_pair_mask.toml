@@ -1,0 +1,107 @@
+# dac_backend with the pair mask ECO (release 1.3): the frozen top's limits, the ECO's own targets
+include = "signoff/dac_backend.limits.toml"
+design = "designs/dac_backend_pair_mask.json"
+patience = 3
+
+[files]
+synth = "build/eco/pair_mask/synth/dac_backend.v"
+def = "build/eco/pair_mask/final/dac_backend.def"
+gds = "build/eco/pair_mask/final/dac_backend.gds"
+
+# the routed top of release 1.2, which the ECO starts from
+[frozen]
+start = "build/dac_backend/final/dac_backend.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# the ECO's targets (specification, section Pair mask (release 1.3), Targets)
+[[goal]]
+figure = "cells_added"
+max = 2726
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4444
+
+# The packet lane's ready, a registered output beside the status lane, with the status lane's budget
+[[timing.port]]
+name = ["pkt_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# supply feed points under the chip's bumps on M9, as the integration notes give them
+# Written by scripts/bump_sources.py --def build/dac_backend/final/dac_backend.def --column-pitch 36
+# --row-pitch 35 (rows and columns centred on the die); make bump-sources compares them with the routed DEF
+[power]
+# 80 bumps, VDD and VSS alternating, a 16.0 um pad each, 5 feed points on each M9 strap under a pad
+sources.VDD = [["M9", 21.040, 7.570], ["M9", 21.040, 10.770], ["M9", 21.040, 13.970], ["M9", 21.040, 17.170], ["M9", 21.040, 20.370], ["M9", 28.240, 7.570], ["M9", 28.240, 10.770], ["M9", 28.240, 13.970], ["M9", 28.240, 17.170], ["M9", 28.240, 20.370], ["M9", 93.040, 7.570], ["M9", 93.040, 10.770], ["M9", 93.040, 13.970], ["M9", 93.040, 17.170], ["M9", 93.040, 20.370], ["M9", 100.240, 7.570], ["M9", 100.240, 10.770], ["M9", 100.240, 13.970], ["M9", 100.240, 17.170], ["M9", 100.240, 20.370], ["M9", 165.040, 7.570], ["M9", 165.040, 10.770], ["M9", 165.040, 13.970], ["M9", 165.040, 17.170], ["M9", 165.040, 20.370], ["M9", 172.240, 7.570], ["M9", 172.240, 10.770], ["M9", 172.240, 13.970], ["M9", 172.240, 17.170], ["M9", 172.240, 20.370], ["M9", 237.040, 7.570], ["M9", 237.040, 10.770], ["M9", 237.040, 13.970], ["M9", 237.040, 17.170], ["M9", 237.040, 20.370], ["M9", 244.240, 7.570], ["M9", 244.240, 10.770], ["M9", 244.240, 13.970], ["M9", 244.240, 17.170], ["M9", 244.240, 20.370], ["M9", 309.040, 7.570], ["M9", 309.040, 10.770], ["M9", 309.040, 13.970], ["M9", 309.040, 17.170], ["M9", 309.040, 20.370], ["M9", 316.240, 7.570], ["M9", 316.240, 10.770], ["M9", 316.240, 13.970], ["M9", 316.240, 17.170], ["M9", 316.240, 20.370], ["M9", 381.040, 7.570], ["M9", 381.040, 10.770], ["M9", 381.040, 13.970], ["M9", 381.040, 17.170], ["M9", 381.040, 20.370], ["M9", 388.240, 7.570], ["M9", 388.240, 10.770], ["M9", 388.240, 13.970], ["M9", 388.240, 17.170], ["M9", 388.240, 20.370], ["M9", 453.040, 7.570], ["M9", 453.040, 10.770], ["M9", 453.040, 13.970], ["M9", 453.040, 17.170], ["M9", 453.040, 20.370], ["M9", 460.240, 7.570], ["M9", 460.240, 10.770], ["M9", 460.240, 13.970], ["M9", 460.240, 17.170], ["M9", 460.240, 20.370], ["M9", 525.040, 7.570], ["M9", 525.040, 10.770], ["M9", 525.040, 13.970], ["M9", 525.040, 17.170], ["M9", 525.040, 20.370], ["M9", 532.240, 7.570], ["M9", 532.240, 10.770], ["M9", 532.240, 13.970], ["M9", 532.240, 17.170], ["M9", 532.240, 20.370], ["M9", 57.040, 42.570], ["M9", 57.040, 45.770], ["M9", 57.040, 48.970], ["M9", 57.040, 52.170], ["M9", 57.040, 55.370], ["M9", 64.240, 42.570], ["M9", 64.240, 45.770], ["M9", 64.240, 48.970], ["M9", 64.240, 52.170], ["M9", 64.240, 55.370], ["M9", 129.040, 42.570], ["M9", 129.040, 45.770], ["M9", 129.040, 48.970], ["M9", 129.040, 52.170], ["M9", 129.040, 55.370], ["M9", 136.240, 42.570], ["M9", 136.240, 45.770], ["M9", 136.240, 48.970], ["M9", 136.240, 52.170], ["M9", 136.240, 55.370], ["M9", 201.040, 42.570], ["M9", 201.040, 45.770], ["M9", 201.040, 48.970], ["M9", 201.040, 52.170], ["M9", 201.040, 55.370], ["M9", 208.240, 42.570], ["M9", 208.240, 45.770], ["M9", 208.240, 48.970], ["M9", 208.240, 52.170], ["M9", 208.240, 55.370], ["M9", 273.040, 42.570], ["M9", 273.040, 45.770], ["M9", 273.040, 48.970], ["M9", 273.040, 52.170], ["M9", 273.040, 55.370], ["M9", 280.240, 42.570], ["M9", 280.240, 45.770], ["M9", 280.240, 48.970], ["M9", 280.240, 52.170], ["M9", 280.240, 55.370], ["M9", 345.040, 42.570], ["M9", 345.040, 45.770], ["M9", 345.040, 48.970], ["M9", 345.040, 52.170], ["M9", 345.040, 55.370], ["M9", 352.240, 42.570], ["M9", 352.240, 45.770], ["M9", 352.240, 48.970], ["M9", 352.240, 52.170], ["M9", 352.240, 55.370], ["M9", 417.040, 42.570], ["M9", 417.040, 45.770], ["M9", 417.040, 48.970], ["M9", 417.040, 52.170], ["M9", 417.040, 55.370], ["M9", 424.240, 42.570], ["M9", 424.240, 45.770], ["M9", 424.240, 48.970], ["M9", 424.240, 52.170], ["M9", 424.240, 55.370], ["M9", 489.040, 42.570], ["M9", 489.040, 45.770], ["M9", 489.040, 48.970], ["M9", 489.040, 52.170], ["M9", 489.040, 55.370], ["M9", 496.240, 42.570], ["M9", 496.240, 45.770], ["M9", 496.240, 48.970], ["M9", 496.240, 52.170], ["M9", 496.240, 55.370], ["M9", 561.040, 42.570], ["M9", 561.040, 45.770], ["M9", 561.040, 48.970], ["M9", 561.040, 52.170], ["M9", 561.040, 55.370], ["M9", 568.240, 42.570], ["M9", 568.240, 45.770], ["M9", 568.240, 48.970], ["M9", 568.240, 52.170], ["M9", 568.240, 55.370], ["M9", 21.040, 77.570], ["M9", 21.040, 80.770], ["M9", 21.040, 83.970], ["M9", 21.040, 87.170], ["M9", 21.040, 90.370], ["M9", 28.240, 77.570], ["M9", 28.240, 80.770], ["M9", 28.240, 83.970], ["M9", 28.240, 87.170], ["M9", 28.240, 90.370], ["M9", 93.040, 77.570], ["M9", 93.040, 80.770], ["M9", 93.040, 83.970], ["M9", 93.040, 87.170], ["M9", 93.040, 90.370], ["M9", 100.240, 77.570], ["M9", 100.240, 80.770], ["M9", 100.240, 83.970], ["M9", 100.240, 87.170], ["M9", 100.240, 90.370], ["M9", 165.040, 77.570], ["M9", 165.040, 80.770], ["M9", 165.040, 83.970], ["M9", 165.040, 87.170], ["M9", 165.040, 90.370], ["M9", 172.240, 77.570], ["M9", 172.240, 80.770], ["M9", 172.240, 83.970], ["M9", 172.240, 87.170], ["M9", 172.240, 90.370], ["M9", 237.040, 77.570], ["M9", 237.040, 80.770], ["M9", 237.040, 83.970], ["M9", 237.040, 87.170], ["M9", 237.040, 90.370], ["M9", 244.240, 77.570], ["M9", 244.240, 80.770], ["M9", 244.240, 83.970], ["M9", 244.240, 87.170], ["M9", 244.240, 90.370], ["M9", 309.040, 77.570], ["M9", 309.040, 80.770], ["M9", 309.040, 83.970], ["M9", 309.040, 87.170], ["M9", 309.040, 90.370], ["M9", 316.240, 77.570], ["M9", 316.240, 80.770], ["M9", 316.240, 83.970], ["M9", 316.240, 87.170], ["M9", 316.240, 90.370], ["M9", 381.040, 77.570], ["M9", 381.040, 80.770], ["M9", 381.040, 83.970], ["M9", 381.040, 87.170], ["M9", 381.040, 90.370], ["M9", 388.240, 77.570], ["M9", 388.240, 80.770], ["M9", 388.240, 83.970], ["M9", 388.240, 87.170], ["M9", 388.240, 90.370], ["M9", 453.040, 77.570], ["M9", 453.040, 80.770], ["M9", 453.040, 83.970], ["M9", 453.040, 87.170], ["M9", 453.040, 90.370], ["M9", 460.240, 77.570], ["M9", 460.240, 80.770], ["M9", 460.240, 83.970], ["M9", 460.240, 87.170], ["M9", 460.240, 90.370], ["M9", 525.040, 77.570], ["M9", 525.040, 80.770], ["M9", 525.040, 83.970], ["M9", 525.040, 87.170], ["M9", 525.040, 90.370], ["M9", 532.240, 77.570], ["M9", 532.240, 80.770], ["M9", 532.240, 83.970], ["M9", 532.240, 87.170], ["M9", 532.240, 90.370], ["M9", 57.040, 112.570], ["M9", 57.040, 115.770], ["M9", 57.040, 118.970], ["M9", 57.040, 122.170], ["M9", 57.040, 125.370], ["M9", 64.240, 112.570], ["M9", 64.240, 115.770], ["M9", 64.240, 118.970], ["M9", 64.240, 122.170], ["M9", 64.240, 125.370], ["M9", 129.040, 112.570], ["M9", 129.040, 115.770], ["M9", 129.040, 118.970], ["M9", 129.040, 122.170], ["M9", 129.040, 125.370], ["M9", 136.240, 112.570], ["M9", 136.240, 115.770], ["M9", 136.240, 118.970], ["M9", 136.240, 122.170], ["M9", 136.240, 125.370], ["M9", 201.040, 112.570], ["M9", 201.040, 115.770], ["M9", 201.040, 118.970], ["M9", 201.040, 122.170], ["M9", 201.040, 125.370], ["M9", 208.240, 112.570], ["M9", 208.240, 115.770], ["M9", 208.240, 118.970], ["M9", 208.240, 122.170], ["M9", 208.240, 125.370], ["M9", 273.040, 112.570], ["M9", 273.040, 115.770], ["M9", 273.040, 118.970], ["M9", 273.040, 122.170], ["M9", 273.040, 125.370], ["M9", 280.240, 112.570], ["M9", 280.240, 115.770], ["M9", 280.240, 118.970], ["M9", 280.240, 122.170], ["M9", 280.240, 125.370], ["M9", 345.040, 112.570], ["M9", 345.040, 115.770], ["M9", 345.040, 118.970], ["M9", 345.040, 122.170], ["M9", 345.040, 125.370], ["M9", 352.240, 112.570], ["M9", 352.240, 115.770], ["M9", 352.240, 118.970], ["M9", 352.240, 122.170], ["M9", 352.240, 125.370], ["M9", 417.040, 112.570], ["M9", 417.040, 115.770], ["M9", 417.040, 118.970], ["M9", 417.040, 122.170], ["M9", 417.040, 125.370], ["M9", 424.240, 112.570], ["M9", 424.240, 115.770], ["M9", 424.240, 118.970], ["M9", 424.240, 122.170], ["M9", 424.240, 125.370], ["M9", 489.040, 112.570], ["M9", 489.040, 115.770], ["M9", 489.040, 118.970], ["M9", 489.040, 122.170], ["M9", 489.040, 125.370], ["M9", 496.240, 112.570], ["M9", 496.240, 115.770], ["M9", 496.240, 118.970], ["M9", 496.240, 122.170], ["M9", 496.240, 125.370], ["M9", 561.040, 112.570], ["M9", 561.040, 115.770], ["M9", 561.040, 118.970], ["M9", 561.040, 122.170], ["M9", 561.040, 125.370], ["M9", 568.240, 112.570], ["M9", 568.240, 115.770], ["M9", 568.240, 118.970], ["M9", 568.240, 122.170], ["M9", 568.240, 125.370], ["M9", 21.040, 147.570], ["M9", 21.040, 150.770], ["M9", 21.040, 153.970], ["M9", 21.040, 157.170], ["M9", 21.040, 160.370], ["M9", 28.240, 147.570], ["M9", 28.240, 150.770], ["M9", 28.240, 153.970], ["M9", 28.240, 157.170], ["M9", 28.240, 160.370], ["M9", 93.040, 147.570], ["M9", 93.040, 150.770], ["M9", 93.040, 153.970], ["M9", 93.040, 157.170], ["M9", 93.040, 160.370], ["M9", 100.240, 147.570], ["M9", 100.240, 150.770], ["M9", 100.240, 153.970], ["M9", 100.240, 157.170], ["M9", 100.240, 160.370], ["M9", 165.040, 147.570], ["M9", 165.040, 150.770], ["M9", 165.040, 153.970], ["M9", 165.040, 157.170], ["M9", 165.040, 160.370], ["M9", 172.240, 147.570], ["M9", 172.240, 150.770], ["M9", 172.240, 153.970], ["M9", 172.240, 157.170], ["M9", 172.240, 160.370], ["M9", 237.040, 147.570], ["M9", 237.040, 150.770], ["M9", 237.040, 153.970], ["M9", 237.040, 157.170], ["M9", 237.040, 160.370], ["M9", 244.240, 147.570], ["M9", 244.240, 150.770], ["M9", 244.240, 153.970], ["M9", 244.240, 157.170], ["M9", 244.240, 160.370], ["M9", 309.040, 147.570], ["M9", 309.040, 150.770], ["M9", 309.040, 153.970], ["M9", 309.040, 157.170], ["M9", 309.040, 160.370], ["M9", 316.240, 147.570], ["M9", 316.240, 150.770], ["M9", 316.240, 153.970], ["M9", 316.240, 157.170], ["M9", 316.240, 160.370], ["M9", 381.040, 147.570], ["M9", 381.040, 150.770], ["M9", 381.040, 153.970], ["M9", 381.040, 157.170], ["M9", 381.040, 160.370], ["M9", 388.240, 147.570], ["M9", 388.240, 150.770], ["M9", 388.240, 153.970], ["M9", 388.240, 157.170], ["M9", 388.240, 160.370], ["M9", 453.040, 147.570], ["M9", 453.040, 150.770], ["M9", 453.040, 153.970], ["M9", 453.040, 157.170], ["M9", 453.040, 160.370], ["M9", 460.240, 147.570], ["M9", 460.240, 150.770], ["M9", 460.240, 153.970], ["M9", 460.240, 157.170], ["M9", 460.240, 160.370], ["M9", 525.040, 147.570], ["M9", 525.040, 150.770], ["M9", 525.040, 153.970], ["M9", 525.040, 157.170], ["M9", 525.040, 160.370], ["M9", 532.240, 147.570], ["M9", 532.240, 150.770], ["M9", 532.240, 153.970], ["M9", 532.240, 157.170], ["M9", 532.240, 160.370]]
+sources.VSS = [["M9", 61.040, 7.570], ["M9", 61.040, 10.770], ["M9", 61.040, 13.970], ["M9", 61.040, 17.170], ["M9", 61.040, 20.370], ["M9", 68.240, 7.570], ["M9", 68.240, 10.770], ["M9", 68.240, 13.970], ["M9", 68.240, 17.170], ["M9", 68.240, 20.370], ["M9", 133.040, 7.570], ["M9", 133.040, 10.770], ["M9", 133.040, 13.970], ["M9", 133.040, 17.170], ["M9", 133.040, 20.370], ["M9", 140.240, 7.570], ["M9", 140.240, 10.770], ["M9", 140.240, 13.970], ["M9", 140.240, 17.170], ["M9", 140.240, 20.370], ["M9", 205.040, 7.570], ["M9", 205.040, 10.770], ["M9", 205.040, 13.970], ["M9", 205.040, 17.170], ["M9", 205.040, 20.370], ["M9", 212.240, 7.570], ["M9", 212.240, 10.770], ["M9", 212.240, 13.970], ["M9", 212.240, 17.170], ["M9", 212.240, 20.370], ["M9", 277.040, 7.570], ["M9", 277.040, 10.770], ["M9", 277.040, 13.970], ["M9", 277.040, 17.170], ["M9", 277.040, 20.370], ["M9", 284.240, 7.570], ["M9", 284.240, 10.770], ["M9", 284.240, 13.970], ["M9", 284.240, 17.170], ["M9", 284.240, 20.370], ["M9", 349.040, 7.570], ["M9", 349.040, 10.770], ["M9", 349.040, 13.970], ["M9", 349.040, 17.170], ["M9", 349.040, 20.370], ["M9", 356.240, 7.570], ["M9", 356.240, 10.770], ["M9", 356.240, 13.970], ["M9", 356.240, 17.170], ["M9", 356.240, 20.370], ["M9", 421.040, 7.570], ["M9", 421.040, 10.770], ["M9", 421.040, 13.970], ["M9", 421.040, 17.170], ["M9", 421.040, 20.370], ["M9", 428.240, 7.570], ["M9", 428.240, 10.770], ["M9", 428.240, 13.970], ["M9", 428.240, 17.170], ["M9", 428.240, 20.370], ["M9", 493.040, 7.570], ["M9", 493.040, 10.770], ["M9", 493.040, 13.970], ["M9", 493.040, 17.170], ["M9", 493.040, 20.370], ["M9", 500.240, 7.570], ["M9", 500.240, 10.770], ["M9", 500.240, 13.970], ["M9", 500.240, 17.170], ["M9", 500.240, 20.370], ["M9", 565.040, 7.570], ["M9", 565.040, 10.770], ["M9", 565.040, 13.970], ["M9", 565.040, 17.170], ["M9", 565.040, 20.370], ["M9", 572.240, 7.570], ["M9", 572.240, 10.770], ["M9", 572.240, 13.970], ["M9", 572.240, 17.170], ["M9", 572.240, 20.370], ["M9", 25.040, 42.570], ["M9", 25.040, 45.770], ["M9", 25.040, 48.970], ["M9", 25.040, 52.170], ["M9", 25.040, 55.370], ["M9", 32.240, 42.570], ["M9", 32.240, 45.770], ["M9", 32.240, 48.970], ["M9", 32.240, 52.170], ["M9", 32.240, 55.370], ["M9", 97.040, 42.570], ["M9", 97.040, 45.770], ["M9", 97.040, 48.970], ["M9", 97.040, 52.170], ["M9", 97.040, 55.370], ["M9", 104.240, 42.570], ["M9", 104.240, 45.770], ["M9", 104.240, 48.970], ["M9", 104.240, 52.170], ["M9", 104.240, 55.370], ["M9", 169.040, 42.570], ["M9", 169.040, 45.770], ["M9", 169.040, 48.970], ["M9", 169.040, 52.170], ["M9", 169.040, 55.370], ["M9", 176.240, 42.570], ["M9", 176.240, 45.770], ["M9", 176.240, 48.970], ["M9", 176.240, 52.170], ["M9", 176.240, 55.370], ["M9", 241.040, 42.570], ["M9", 241.040, 45.770], ["M9", 241.040, 48.970], ["M9", 241.040, 52.170], ["M9", 241.040, 55.370], ["M9", 248.240, 42.570], ["M9", 248.240, 45.770], ["M9", 248.240, 48.970], ["M9", 248.240, 52.170], ["M9", 248.240, 55.370], ["M9", 313.040, 42.570], ["M9", 313.040, 45.770], ["M9", 313.040, 48.970], ["M9", 313.040, 52.170], ["M9", 313.040, 55.370], ["M9", 320.240, 42.570], ["M9", 320.240, 45.770], ["M9", 320.240, 48.970], ["M9", 320.240, 52.170], ["M9", 320.240, 55.370], ["M9", 385.040, 42.570], ["M9", 385.040, 45.770], ["M9", 385.040, 48.970], ["M9", 385.040, 52.170], ["M9", 385.040, 55.370], ["M9", 392.240, 42.570], ["M9", 392.240, 45.770], ["M9", 392.240, 48.970], ["M9", 392.240, 52.170], ["M9", 392.240, 55.370], ["M9", 457.040, 42.570], ["M9", 457.040, 45.770], ["M9", 457.040, 48.970], ["M9", 457.040, 52.170], ["M9", 457.040, 55.370], ["M9", 464.240, 42.570], ["M9", 464.240, 45.770], ["M9", 464.240, 48.970], ["M9", 464.240, 52.170], ["M9", 464.240, 55.370], ["M9", 529.040, 42.570], ["M9", 529.040, 45.770], ["M9", 529.040, 48.970], ["M9", 529.040, 52.170], ["M9", 529.040, 55.370], ["M9", 536.240, 42.570], ["M9", 536.240, 45.770], ["M9", 536.240, 48.970], ["M9", 536.240, 52.170], ["M9", 536.240, 55.370], ["M9", 61.040, 77.570], ["M9", 61.040, 80.770], ["M9", 61.040, 83.970], ["M9", 61.040, 87.170], ["M9", 61.040, 90.370], ["M9", 68.240, 77.570], ["M9", 68.240, 80.770], ["M9", 68.240, 83.970], ["M9", 68.240, 87.170], ["M9", 68.240, 90.370], ["M9", 133.040, 77.570], ["M9", 133.040, 80.770], ["M9", 133.040, 83.970], ["M9", 133.040, 87.170], ["M9", 133.040, 90.370], ["M9", 140.240, 77.570], ["M9", 140.240, 80.770], ["M9", 140.240, 83.970], ["M9", 140.240, 87.170], ["M9", 140.240, 90.370], ["M9", 205.040, 77.570], ["M9", 205.040, 80.770], ["M9", 205.040, 83.970], ["M9", 205.040, 87.170], ["M9", 205.040, 90.370], ["M9", 212.240, 77.570], ["M9", 212.240, 80.770], ["M9", 212.240, 83.970], ["M9", 212.240, 87.170], ["M9", 212.240, 90.370], ["M9", 277.040, 77.570], ["M9", 277.040, 80.770], ["M9", 277.040, 83.970], ["M9", 277.040, 87.170], ["M9", 277.040, 90.370], ["M9", 284.240, 77.570], ["M9", 284.240, 80.770], ["M9", 284.240, 83.970], ["M9", 284.240, 87.170], ["M9", 284.240, 90.370], ["M9", 349.040, 77.570], ["M9", 349.040, 80.770], ["M9", 349.040, 83.970], ["M9", 349.040, 87.170], ["M9", 349.040, 90.370], ["M9", 356.240, 77.570], ["M9", 356.240, 80.770], ["M9", 356.240, 83.970], ["M9", 356.240, 87.170], ["M9", 356.240, 90.370], ["M9", 421.040, 77.570], ["M9", 421.040, 80.770], ["M9", 421.040, 83.970], ["M9", 421.040, 87.170], ["M9", 421.040, 90.370], ["M9", 428.240, 77.570], ["M9", 428.240, 80.770], ["M9", 428.240, 83.970], ["M9", 428.240, 87.170], ["M9", 428.240, 90.370], ["M9", 493.040, 77.570], ["M9", 493.040, 80.770], ["M9", 493.040, 83.970], ["M9", 493.040, 87.170], ["M9", 493.040, 90.370], ["M9", 500.240, 77.570], ["M9", 500.240, 80.770], ["M9", 500.240, 83.970], ["M9", 500.240, 87.170], ["M9", 500.240, 90.370], ["M9", 565.040, 77.570], ["M9", 565.040, 80.770], ["M9", 565.040, 83.970], ["M9", 565.040, 87.170], ["M9", 565.040, 90.370], ["M9", 572.240, 77.570], ["M9", 572.240, 80.770], ["M9", 572.240, 83.970], ["M9", 572.240, 87.170], ["M9", 572.240, 90.370], ["M9", 25.040, 112.570], ["M9", 25.040, 115.770], ["M9", 25.040, 118.970], ["M9", 25.040, 122.170], ["M9", 25.040, 125.370], ["M9", 32.240, 112.570], ["M9", 32.240, 115.770], ["M9", 32.240, 118.970], ["M9", 32.240, 122.170], ["M9", 32.240, 125.370], ["M9", 97.040, 112.570], ["M9", 97.040, 115.770], ["M9", 97.040, 118.970], ["M9", 97.040, 122.170], ["M9", 97.040, 125.370], ["M9", 104.240, 112.570], ["M9", 104.240, 115.770], ["M9", 104.240, 118.970], ["M9", 104.240, 122.170], ["M9", 104.240, 125.370], ["M9", 169.040, 112.570], ["M9", 169.040, 115.770], ["M9", 169.040, 118.970], ["M9", 169.040, 122.170], ["M9", 169.040, 125.370], ["M9", 176.240, 112.570], ["M9", 176.240, 115.770], ["M9", 176.240, 118.970], ["M9", 176.240, 122.170], ["M9", 176.240, 125.370], ["M9", 241.040, 112.570], ["M9", 241.040, 115.770], ["M9", 241.040, 118.970], ["M9", 241.040, 122.170], ["M9", 241.040, 125.370], ["M9", 248.240, 112.570], ["M9", 248.240, 115.770], ["M9", 248.240, 118.970], ["M9", 248.240, 122.170], ["M9", 248.240, 125.370], ["M9", 313.040, 112.570], ["M9", 313.040, 115.770], ["M9", 313.040, 118.970], ["M9", 313.040, 122.170], ["M9", 313.040, 125.370], ["M9", 320.240, 112.570], ["M9", 320.240, 115.770], ["M9", 320.240, 118.970], ["M9", 320.240, 122.170], ["M9", 320.240, 125.370], ["M9", 385.040, 112.570], ["M9", 385.040, 115.770], ["M9", 385.040, 118.970], ["M9", 385.040, 122.170], ["M9", 385.040, 125.370], ["M9", 392.240, 112.570], ["M9", 392.240, 115.770], ["M9", 392.240, 118.970], ["M9", 392.240, 122.170], ["M9", 392.240, 125.370], ["M9", 457.040, 112.570], ["M9", 457.040, 115.770], ["M9", 457.040, 118.970], ["M9", 457.040, 122.170], ["M9", 457.040, 125.370], ["M9", 464.240, 112.570], ["M9", 464.240, 115.770], ["M9", 464.240, 118.970], ["M9", 464.240, 122.170], ["M9", 464.240, 125.370], ["M9", 529.040, 112.570], ["M9", 529.040, 115.770], ["M9", 529.040, 118.970], ["M9", 529.040, 122.170], ["M9", 529.040, 125.370], ["M9", 536.240, 112.570], ["M9", 536.240, 115.770], ["M9", 536.240, 118.970], ["M9", 536.240, 122.170], ["M9", 536.240, 125.370], ["M9", 61.040, 147.570], ["M9", 61.040, 150.770], ["M9", 61.040, 153.970], ["M9", 61.040, 157.170], ["M9", 61.040, 160.370], ["M9", 68.240, 147.570], ["M9", 68.240, 150.770], ["M9", 68.240, 153.970], ["M9", 68.240, 157.170], ["M9", 68.240, 160.370], ["M9", 133.040, 147.570], ["M9", 133.040, 150.770], ["M9", 133.040, 153.970], ["M9", 133.040, 157.170], ["M9", 133.040, 160.370], ["M9", 140.240, 147.570], ["M9", 140.240, 150.770], ["M9", 140.240, 153.970], ["M9", 140.240, 157.170], ["M9", 140.240, 160.370], ["M9", 205.040, 147.570], ["M9", 205.040, 150.770], ["M9", 205.040, 153.970], ["M9", 205.040, 157.170], ["M9", 205.040, 160.370], ["M9", 212.240, 147.570], ["M9", 212.240, 150.770], ["M9", 212.240, 153.970], ["M9", 212.240, 157.170], ["M9", 212.240, 160.370], ["M9", 277.040, 147.570], ["M9", 277.040, 150.770], ["M9", 277.040, 153.970], ["M9", 277.040, 157.170], ["M9", 277.040, 160.370], ["M9", 284.240, 147.570], ["M9", 284.240, 150.770], ["M9", 284.240, 153.970], ["M9", 284.240, 157.170], ["M9", 284.240, 160.370], ["M9", 349.040, 147.570], ["M9", 349.040, 150.770], ["M9", 349.040, 153.970], ["M9", 349.040, 157.170], ["M9", 349.040, 160.370], ["M9", 356.240, 147.570], ["M9", 356.240, 150.770], ["M9", 356.240, 153.970], ["M9", 356.240, 157.170], ["M9", 356.240, 160.370], ["M9", 421.040, 147.570], ["M9", 421.040, 150.770], ["M9", 421.040, 153.970], ["M9", 421.040, 157.170], ["M9", 421.040, 160.370], ["M9", 428.240, 147.570], ["M9", 428.240, 150.770], ["M9", 428.240, 153.970], ["M9", 428.240, 157.170], ["M9", 428.240, 160.370], ["M9", 493.040, 147.570], ["M9", 493.040, 150.770], ["M9", 493.040, 153.970], ["M9", 493.040, 157.170], ["M9", 493.040, 160.370], ["M9", 500.240, 147.570], ["M9", 500.240, 150.770], ["M9", 500.240, 153.970], ["M9", 500.240, 157.170], ["M9", 500.240, 160.370], ["M9", 565.040, 147.570], ["M9", 565.040, 150.770], ["M9", 565.040, 153.970], ["M9", 565.040, 157.170], ["M9", 565.040, 160.370], ["M9", 572.240, 147.570], ["M9", 572.240, 150.770], ["M9", 572.240, 153.970], ["M9", 572.240, 157.170], ["M9", 572.240, 160.370]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dac_backend.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dac_backend.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# the hardened partition, placed four times; its views come from its own routed run
+[[macro]]
+name = "dac_channel"
+lef = "build/dac_channel/views/dac_channel.lef"
+gds = "build/dac_channel/final/dac_channel.gds"
+lib = { slow = "build/dac_channel/views/dac_channel_slow.lib", fast = "build/dac_channel/views/dac_channel_fast.lib", typical = "build/dac_channel/views/dac_channel_typical.lib" }
+
+# reserved bits of the packet word, which no packet reads
+[[allow]]
+what = "unread_input"
+names = ["pkt_data[24]", "pkt_data[25]", "pkt_data[26]"]
+reason = "reserved bits of the packet word, zero in every packet"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and chained after global placement"
+
+# crossings at the top: only the reset pins; the channel crossings lie inside the partitions
+[[crossing]]
+scheme = "reset"
+from = ["cclk_rst_n"]
+to = ["u_reset_sync.stage1"]
+modes = ["func"]
+reason = "the cclk reset pin, synchronized and used synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["dclk0_rst_n", "dclk1_rst_n", "dclk2_rst_n", "dclk3_rst_n"]
+to = ["u_chif0.u_reset_sync.stage1", "u_chif1.u_reset_sync.stage1", "u_chif2.u_reset_sync.stage1", "u_chif3.u_reset_sync.stage1"]
+modes = ["func"]
+reason = "each channel's dclk reset pin, synchronized into cclk as the channel-in-reset flag of its interface"
+
+# the reset pins also go straight to each partition's own reset pins, synchronized inside the partition
+[[crossing]]
+scheme = "other"
+from = ["cclk_rst_n"]
+to = ["u_ch*.cclk_rst_n"]
+modes = ["func"]
+reason = "the partition synchronizes its cclk reset into both of its domains, which its own crossing check covers"
+
+[[crossing]]
+scheme = "other"
+from = ["dclk0_rst_n", "dclk1_rst_n", "dclk2_rst_n", "dclk3_rst_n"]
+to = ["u_ch*.dclk_rst_n"]
+modes = ["func"]
+reason = "the partition synchronizes its dclk reset into both of its domains, which its own crossing check covers"
+
