@@ -54,6 +54,9 @@ mutants-pair_mask: $(ECO_SRC)/patched
 coverage-pair_mask: $(ECO_SRC)/patched
 	$(SIGNOFF) run signoff/dac_backend_pair_mask.toml --only coverage --out $(BUILD)/signoff/dac_backend_pair_mask.coverage
 
+# synthesis and layout of the pair mask ECO
+include tools/eco.mk
+
 # bench on the RTL at both levels (the partition is tested where it stands, in the top's bench)
 bench:
 	for level in $(LEVELS); do \
