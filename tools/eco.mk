@@ -38,7 +38,7 @@ $(ECO_DIR)/target.v: $(ECO_DIR)/synth/dac_backend.v $(BUILD)/dac_backend/final/d
 
 # the layout ECO: netlist, placement, clock leaves, scan, routing and repair, from the routed top
 $(eval $(call stamp_rule,eco-layout,$(ECO_DIR)/target.v $(BUILD)/dac_backend/final/dac_backend.def \
-  tools/eco_layout.tcl $(wildcard flow/dac_backend/eco/*.tcl) flow/common/scan.tcl flow/common/regions.tcl \
+  tools/eco_layout.tcl $(wildcard flow/pair_mask/*.tcl) flow/common/scan.tcl flow/common/regions.tcl \
   flow/common/parasitics.tcl flow/dac_backend/fastroute.tcl constraints/dac_backend.func.sdc))
 
 $(ECO_LAYOUT)/5_route.odb: $(call stamp,eco-layout)
@@ -85,7 +85,7 @@ $(ECO_DIR)/final/dac_backend.def: $(ECO_LAYOUT)/5_route.odb
 	@QT_QPA_PLATFORM=offscreen DEF=$(ECO_RESULTS)/6_final.def WIRES=0 MARKED=$(ECO_LAYOUT)/added.txt \
 	LEFS="$(CELL_LEFS) $(dac_backend_MACRO_LEFS)" PICTURE=$(ECO_DIR)/final/dac_backend.png \
 	RESOLUTION=$(dac_backend_PICTURE_RESOLUTION) \
-	$(OPENROAD) -exit -no_splash flow/dac_backend/eco/picture.tcl > $(ECO_DIR)/final/picture.log 2>&1
+	$(OPENROAD) -exit -no_splash flow/pair_mask/picture.tcl > $(ECO_DIR)/final/picture.log 2>&1
 	cp $(ECO_RESULTS)/6_final.def $@
 	@echo "eco-final: wrote $@"
 
@@ -112,3 +112,25 @@ synth-pair_mask: $(ECO_DIR)/synth/dac_backend.v
 eco-layout: $(ECO_LAYOUT)/5_route.odb
 eco-pair_mask: $(ECO_DIR)/final/dac_backend.def
 views-pair_mask: $(ECO_DIR)/views/dac_backend.lef
+
+# equivalence of the ECO's routed netlist with the patched RTL, as for the base levels
+$(eval $(call stamp_rule,equiv-pair_mask,$(ECO_DIR)/final/dac_backend.def $(ECO_FILES) tools/equiv_job.py tools/drop_port.py))
+
+$(ECO_DIR)/equiv/passed: $(call stamp,equiv-pair_mask)
+	@echo "equiv-pair_mask: reference from the patched RTL"
+	rm -rf $(ECO_DIR)/equiv
+	mkdir -p $(ECO_DIR)/equiv/in
+	@$(GATESYN) ref --top dac_backend $(foreach lib,$(SS_LIBS) $(SRAM_LIBS),--lib $(lib)) \
+	  $(foreach box,$(dac_backend_BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
+	  -o $(ECO_DIR)/equiv/in/reference.v $(ECO_FILES) > $(ECO_DIR)/equiv/reference.log 2>&1
+	$(PYTHON) tools/drop_port.py scan_out $(ECO_DIR)/final/dac_backend.v $(ECO_DIR)/equiv/in/netlist.v
+	cp -r $(ECO_DIR)/synth/stages $(ECO_DIR)/equiv/in/stages
+	@$(PYTHON) tools/equiv_job.py --top dac_backend --clocks "$(dac_backend_CLOCKS)" --wall $(EQUIV_WALL_S) \
+	  --threads $(THREADS) --libs "$(SS_LIBS) $(SRAM_LIBS)" --boxes > $(ECO_DIR)/equiv/job.yaml
+	@echo "equiv-pair_mask: eqcheck"
+	set -o pipefail; cd -P $(ECO_DIR)/equiv && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+	touch $@
+	@echo "equiv-pair_mask: passed"
+
+.PHONY: equiv-pair_mask
+equiv-pair_mask: $(ECO_DIR)/equiv/passed

@@ -56,9 +56,9 @@ write_db $out/1_netlist.odb
 
 # place, clock and stitch the new cells
 set ::env(ECO_ADDED) $out/added.txt
-source $::env(PROJECT_DIR)/flow/dac_backend/eco/place.tcl
+source $::env(PROJECT_DIR)/flow/pair_mask/place.tcl
 write_db $out/2_place.odb
 
 # route, repair, fill
-source $::env(PROJECT_DIR)/flow/dac_backend/eco/route.tcl
+source $::env(PROJECT_DIR)/flow/pair_mask/route.tcl
 write_db $out/5_route.odb
