@@ -57,6 +57,24 @@ coverage-pair_mask: $(ECO_SRC)/patched
 # synthesis and layout of the pair mask ECO
 include tools/eco.mk
 
+# the frozen exceptions of the ECO's sign-off configuration against the cells that its run removed
+# The case target changes one name, which must fail.
+.PHONY: eco-except eco-except-case
+eco-except: $(BUILD)/eco/pair_mask/final/dac_backend.def
+	$(PYTHON) scripts/eco_except.py --added $(BUILD)/eco/pair_mask/final/added.txt \
+	  --removed $(BUILD)/eco/pair_mask/final/removed.txt --config signoff/dac_backend_pair_mask.toml
+
+eco-except-case: $(BUILD)/eco/pair_mask/final/dac_backend.def
+	@echo "eco-except-case: a list with one removed cell renamed must fail"
+	mkdir -p $(BUILD)/eco/pair_mask/case
+	sed '1s/^\(\S*\)/\1_renamed/' $(BUILD)/eco/pair_mask/final/removed.txt > $(BUILD)/eco/pair_mask/case/removed.txt
+	if $(PYTHON) scripts/eco_except.py --added $(BUILD)/eco/pair_mask/final/added.txt \
+	  --removed $(BUILD)/eco/pair_mask/case/removed.txt --config signoff/dac_backend_pair_mask.toml \
+	  > $(BUILD)/eco/pair_mask/case/except.log; then \
+	  echo "eco-except-case: the changed list passed" >&2; exit 1; fi
+	grep "eco-except: FAIL" $(BUILD)/eco/pair_mask/case/except.log
+	@echo "eco-except-case: the changed list was refused"
+
 # bench on the RTL at both levels (the partition is tested where it stands, in the top's bench)
 bench:
 	for level in $(LEVELS); do \

@@ -12,6 +12,131 @@ gds = "build/eco/pair_mask/final/dac_backend.gds"
 [frozen]
 start = "build/dac_backend/final/dac_backend.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The new mask and lookup flops are the clock tree's only new sinks. The removed cells are the gates of
+# the changed registers' old input cones, which no register reads any more; make eco-except compares
+# the list, written by scripts/eco_except.py, with the ECO's run.
+reason = "the pair mask ECO adds 260 flops to existing clock leaves and replaces the input cones of the registers that it changes"
+# frozen exceptions begin
+except = [
+  "u_pkt.pair_mask*",
+  "u_learn*.total_live*",
+  "load_slew10204",
+  "load_slew10206",
+  "load_slew10207",
+  "load_slew10208",
+  "load_slew10209",
+  "load_slew10210",
+  "load_slew10273",
+  "load_slew10280",
+  "load_slew10281",
+  "load_slew10348",
+  "load_slew10349",
+  "load_slew10351",
+  "load_slew10352",
+  "load_slew10353",
+  "load_slew10354",
+  "load_slew10355",
+  "load_slew10421",
+  "load_slew10422",
+  "load_slew7184",
+  "load_slew7406",
+  "load_slew8437",
+  "load_slew8438",
+  "rebuffer4898",
+  "rebuffer4899",
+  "rebuffer4901",
+  "rebuffer4902",
+  "rebuffer4903",
+  "rebuffer4904",
+  "rebuffer4905",
+  "rebuffer4906",
+  "rebuffer4907",
+  "rebuffer4908",
+  "rebuffer4916",
+  "rebuffer4917",
+  "u_pkt._2932_",
+  "u_pkt._2953_",
+  "u_pkt._2955_",
+  "u_pkt._2961_",
+  "u_pkt._2962_",
+  "u_pkt._2963_",
+  "u_pkt._2964_",
+  "u_pkt._2966_",
+  "u_pkt._2968_",
+  "u_pkt._2969_",
+  "u_pkt._2971_",
+  "u_pkt._2972_",
+  "u_pkt._2975_",
+  "u_pkt._2976_",
+  "u_pkt._2979_",
+  "u_pkt._2980_",
+  "u_pkt._2983_",
+  "u_pkt._2984_",
+  "u_pkt._2987_",
+  "u_pkt._2990_",
+  "u_pkt._2991_",
+  "u_pkt._2992_",
+  "u_pkt._2993_",
+  "u_pkt._2998_",
+  "u_pkt._2999_",
+  "u_pkt._3002_",
+  "u_pkt._3003_",
+  "u_pkt._3006_",
+  "u_pkt._3007_",
+  "u_pkt._3008_",
+  "u_pkt._3010_",
+  "u_pkt._3014_",
+  "u_pkt._3015_",
+  "u_pkt._3016_",
+  "u_pkt._3018_",
+  "u_pkt._3022_",
+  "u_pkt._3023_",
+  "u_pkt._3024_",
+  "u_pkt._3025_",
+  "u_pkt._3026_",
+  "u_pkt._3032_",
+  "u_pkt._3038_",
+  "u_pkt._3039_",
+  "u_pkt._3040_",
+  "u_pkt._3041_",
+  "u_pkt._3042_",
+  "u_pkt._3046_",
+  "u_pkt._3047_",
+  "u_pkt._3048_",
+  "u_pkt._3049_",
+  "u_pkt._3050_",
+  "u_pkt._3054_",
+  "u_pkt._3055_",
+  "u_pkt._3056_",
+  "u_pkt._3057_",
+  "u_pkt._3058_",
+  "u_pkt._3062_",
+  "u_pkt._3063_",
+  "u_pkt._3064_",
+  "u_pkt._3065_",
+  "u_pkt._3066_",
+  "u_pkt._3070_",
+  "u_pkt._3071_",
+  "u_pkt._3072_",
+  "u_pkt._3073_",
+  "u_pkt._3074_",
+  "u_pkt._3078_",
+  "u_pkt._3079_",
+  "u_pkt._3080_",
+  "u_pkt._3081_",
+  "u_pkt._3082_",
+  "u_pkt._3086_",
+  "u_pkt._3087_",
+  "u_pkt._3088_",
+  "u_pkt._3089_",
+  "u_pkt._3090_",
+  "u_pkt._3094_",
+  "u_pkt._3095_",
+  "u_pkt._3096_",
+  "u_pkt._3097_",
+  "u_pkt._3098_",
+]
+# frozen exceptions end
 
 # the ECO's targets (specification, section Pair mask (release 1.3), Targets)
 [[goal]]

@@ -1,0 +1,68 @@
+"""Write or check the ECO's frozen exceptions: the cells it removed and the sinks it added"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SINKS = ["u_pkt.pair_mask*", "u_learn*.total_live*"]
+BEGIN = "# frozen exceptions begin"
+END = "# frozen exceptions end"
+
+
+def read_names(path, registers_only=False):
+    names = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 2:
+            raise SystemExit(f"eco-except: unread line in {path}: {line}")
+        if registers_only and not re.match(r"^(DFF|SDF)", fields[1]):
+            continue
+        names.append(fields[0])
+    return names
+
+
+def block(removed):
+    lines = [BEGIN, "except = ["]
+    lines += [f'  "{name}",' for name in SINKS]
+    lines += [f'  "{name}",' for name in sorted(removed)]
+    lines += ["]", END]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--added", required=True)
+    parser.add_argument("--removed", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--write", action="store_true", help="write the block into the configuration")
+    args = parser.parse_args()
+
+    removed = read_names(args.removed)
+    sinks = read_names(args.added, registers_only=True)
+    uncovered = [name for name in sinks if not any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*"), name) for pattern in SINKS)]
+    if uncovered:
+        raise SystemExit(f"eco-except: {len(uncovered)} added registers are not the patch's sinks, {uncovered[0]} first")
+    print(f"eco-except: {len(removed)} removed cells, {len(sinks)} added sinks")
+
+    text = Path(args.config).read_text()
+    found = re.search(re.escape(BEGIN) + r".*?" + re.escape(END), text, re.S)
+    if not found:
+        raise SystemExit(f"eco-except: no exceptions block in {args.config}")
+    wanted = block(removed)
+    if args.write:
+        Path(args.config).write_text(text[:found.start()] + wanted + text[found.end():])
+        print(f"eco-except: wrote {args.config}")
+        return
+    if found.group(0) != wanted:
+        committed = set(re.findall(r'"([^"]+)"', found.group(0))) - set(SINKS)
+        print(f"eco-except: FAIL the configuration lists {len(committed)} removed cells, the ECO removed {len(removed)}; "
+              f"{len(committed - set(removed))} listed but kept, {len(set(removed) - committed)} removed but not listed")
+        sys.exit(1)
+    print("eco-except: the configuration's exceptions match the ECO")
+
+
+if __name__ == "__main__":
+    main()
