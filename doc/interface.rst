@@ -811,8 +811,9 @@ free.
      - the running update is not affected, and the next one starts on the new value
    * - PAIR_MASKn (release 1.3)
      - a write while an update runs
-     - the pairs whose mask bit is looked up after the write use the new bit, the others keep their outcome
-       (specification, section Pair mask (release 1.3))
+     - the pairs whose mask bit is looked up after the write use the new bit, the others keep their outcome. The
+       pairs are looked up in increasing order, so the write acts on every pair from some pair on. A write while
+       no update runs acts on the whole next update (specification, section Pair mask (release 1.3))
    * - LEARN bit 0
      - cleared while an update runs
      - the update finishes, and dump words from then on are dropped

@@ -1206,6 +1206,16 @@ next update on. Pairs looked up before the write keep the outcome they already h
 it sees the new bit. The boundary is thus one cycle wide for each pair, and a write between two updates acts on the
 whole of the next one.
 
+The mean hold counts a masked pair's code like any other. A few pairs parked at 0 or 63 can therefore keep the hold
+firing: with three pairs masked at 63 and the other 61 at 32, the sum of 2,141 is above the band, and every code,
+the masked ones included, moves down at each update end until the sum is back inside it (the three codes then rest
+near 53). Park a pair that is to keep its code near 32, or mask at most two pairs at one end of the range.
+
+You can check the boundary at the ports. A write that leaves the queue while no update runs (TOP_STATUS bit 3
+clear) acts on the whole next update. During an update the pairs are looked up in increasing order, so a write acts
+on every pair from some pair on and on none before it, and as the write moves later each pair's outcome changes at
+most once.
+
 The masks belong to the cclk domain. A dclk reset of channel N alone keeps channel N's masks, and packets for them
 are answered and carried out during that reset, as for the other top registers. Only the cclk reset clears them.
 A mask write in the first cycle after the cclk reset ends is taken once the packet port is ready, at most 4 cycles
@@ -1229,8 +1239,9 @@ Scan
 ----
 
 The 260 new flops become scan flops and join the top's two cclk chains. Each is spliced into the chain just ahead of
-a flop of that chain on the clock tree leaf that the new flop hangs on, so every scan input is still fed from a flop
-on the same leaf and the chains keep the order of clock arrival. The scan ports and the chain count do not change.
+a flop of that chain on the clock tree leaf that the new flop hangs on, and takes that flop's scan input and scan
+enable net. The new flop's scan input thus comes from a flop on the same or a later leaf, or from a scan input port,
+and the flop behind it is fed from the same leaf, so the chains keep the order of clock arrival. The scan ports and the chain count do not change.
 Each chain grows by the new flops that it takes, and the scan flush reads the lengths from the ECO's netlist.
 
 ECO steps
@@ -1243,8 +1254,9 @@ The ECO starts from the routed database of release 1.2 and changes only what the
    their names, kinds and scan inputs, and the gates that no register uses any more are removed.
 3. The new cells are placed in the gaps with every base cell held in place, and the new flops are made scan
    flops.
-4. Each new flop is hung on the nearest leaf of its region's existing cclk tree, which is not rebuilt, and is
-   stitched into its chain.
+4. Each new flop is hung on the nearest leaf of its region's existing cclk tree that has room (at most half its
+   base sinks again), which is not rebuilt, and is stitched into its chain with the scan enable of the flop that it
+   stands ahead of.
 5. The touched nets are routed again, and timing, hold and slew are repaired on new and touched cells only.
 6. Antennas, fill, the GDS and the timing and abstract views follow as for the base.
 
@@ -1272,8 +1284,8 @@ step (step 2), which places nothing.
      - no base cell moves
    * - ``nets_rerouted``
      - at most 4,444
-     - twice the 1,702 nets whose pins the netlist step changes, plus two nets for each of the 260 new flops' scan
-       and clock connections
+     - twice the sum of the 1,702 nets whose pins the netlist step changes and two nets for each of the 260 new
+       flops' scan and clock connections (2 x (1,702 + 520))
    * - every other limit of the top
      - as before
      - the locked limits are the base's

@@ -8,11 +8,12 @@ set db [ord::get_db]
 set touched [dict create]
 
 # read the cells that the netlist step added
+# The names keep their escapes (u_pkt.pair_mask\[0\]...), so each line is split as text, not as a list.
 set added {}
 set file [open $::env(ECO_ADDED)]
 while {[gets $file line] >= 0} {
-  if {[llength $line] > 0} {
-    lappend added [lindex $line 0]
+  if {[regexp {^(\S+)} $line -> name]} {
+    lappend added $name
   }
 }
 close $file

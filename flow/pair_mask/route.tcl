@@ -25,11 +25,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair timing, hold and slew on the new cells and touched nets alone
-# Every base cell and every untouched base net is held, so repair may only size the new cells and
-# buffer the nets that the ECO wired.
+# Every base cell is held in size and place, and every untouched base net as it is, so repair may only
+# size the new cells and buffer the nets that the ECO wired. Held only as dont_touch, base cells were
+# still shifted by a site or two to make room for the repair's buffers.
+set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]]} {
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
 }
 set held_nets {}
@@ -51,13 +57,6 @@ set_dont_use $::env(HOLD_CELLS)
 puts "eco: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # legalize the repair's cells with the base held
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
 detailed_placement -max_displacement {300 60}
 foreach inst $held {
   $inst setPlacementStatus PLACED
