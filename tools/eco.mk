@@ -81,11 +81,9 @@ $(ECO_DIR)/final/dac_backend.def: $(ECO_LAYOUT)/5_route.odb
 	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final/dac_backend.v
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/final/dac_backend.spef
 	cp $(ECO_LAYOUT)/added.txt $(ECO_LAYOUT)/removed.txt $(ECO_DIR)/final/
-	@echo "eco-final: picture"
-	@QT_QPA_PLATFORM=offscreen DEF=$(ECO_RESULTS)/6_final.def WIRES=0 MARKED=$(ECO_LAYOUT)/added.txt \
-	LEFS="$(CELL_LEFS) $(dac_backend_MACRO_LEFS)" PICTURE=$(ECO_DIR)/final/dac_backend.png \
-	RESOLUTION=$(dac_backend_PICTURE_RESOLUTION) \
-	$(OPENROAD) -exit -no_splash flow/pair_mask/picture.tcl > $(ECO_DIR)/final/picture.log 2>&1
+	@echo "eco-final: picture, the cells that the routed top lacks marked"
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def --start $(BUILD)/dac_backend/final/dac_backend.def \
+	  --lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(dac_backend_MACRO_LEFS) -o $(ECO_DIR)/final/dac_backend.png
 	cp $(ECO_RESULTS)/6_final.def $@
 	@echo "eco-final: wrote $@"
 
