@@ -108,7 +108,8 @@ check-floorplan: $(BUILD)/dac_channel/place/dac_channel.def
 	grep -q "FAIL MAX_ROUTING_LAYER is M7" $(BUILD)/dac_channel/place/check_bad.log
 	@echo "check-floorplan: the bad setting was refused"
 
-# every level from the sources to GDS, the sign-off command at each level, then the project's checks
+# every level from the sources to GDS, the pair mask ECO on the routed top, the sign-off command on each of
+# the three, then the project's checks on the base top and on the ECO's
 # A failing step does not stop the later ones, and the target fails at the end if any step failed.
 signoff:
 	status=0; \
@@ -116,13 +117,17 @@ signoff:
 	$(SIGNOFF) run signoff/dac_channel.toml --out $(BUILD)/signoff/dac_channel || status=1; \
 	$(MAKE) route-dac_backend views-dac_backend || status=1; \
 	$(SIGNOFF) run signoff/dac_backend.toml --out $(BUILD)/signoff/dac_backend || status=1; \
+	$(MAKE) eco-pair_mask views-pair_mask equiv-pair_mask eco-except eco-except-case || status=1; \
+	$(SIGNOFF) run signoff/dac_backend_pair_mask.toml --out $(BUILD)/signoff/dac_backend_pair_mask || status=1; \
 	$(MAKE) -k checks checks-cases || status=1; \
+	$(MAKE) -k checks-pair_mask checks-cases-pair_mask || status=1; \
 	echo "signoff: exit status $$status"; \
 	exit $$status
 
-# hand-off views of both levels: GDS, LEF, DEF, Liberty a corner, netlist, SPEF and SDC a mode
+# hand-off views of both levels and of the ECO's top (release 1.3): GDS, LEF, DEF, Liberty a corner, netlist,
+# SPEF and SDC a mode
 HANDOFF := $(BUILD)/handoff
-handoff: views-dac_channel views-dac_backend
+handoff: views-dac_channel views-dac_backend views-pair_mask
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
@@ -131,10 +136,15 @@ handoff: views-dac_channel views-dac_backend
 	  cp $(BUILD)/$$level/views/$${level}_slow.lib $(BUILD)/$$level/views/$${level}_fast.lib $(BUILD)/$$level/views/$${level}_typical.lib $(HANDOFF)/$$level/; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
-	@echo "handoff: wrote $(HANDOFF)"; ls -l $(HANDOFF)/*
+	mkdir -p $(HANDOFF)/dac_backend_pair_mask
+	cp $(ECO_DIR)/final/dac_backend.gds $(ECO_DIR)/final/dac_backend.v $(ECO_DIR)/final/dac_backend.spef \
+	  $(ECO_DIR)/views/dac_backend.lef $(ECO_DIR)/views/dac_backend.def $(ECO_DIR)/views/dac_backend_slow.lib \
+	  $(ECO_DIR)/views/dac_backend_fast.lib $(ECO_DIR)/views/dac_backend_typical.lib \
+	  constraints/dac_backend.func.sdc constraints/dac_backend.shift.sdc $(HANDOFF)/dac_backend_pair_mask/	@echo "handoff: wrote $(HANDOFF)"; ls -l $(HANDOFF)/*
 
 # the landing test: what CI runs
-test: model-test bench mutants coverage place-dac_channel equiv-dac_channel synth-dac_backend early check-floorplan
+test: model-test bench mutants coverage place-dac_channel equiv-dac_channel synth-dac_backend early check-floorplan \
+  model-test-pair_mask bench-pair_mask mutants-pair_mask
 
 clean:
 	rm -rf $(BUILD)/*
