@@ -266,3 +266,189 @@ the outline, and the M7 strap pairs cross every M6 pin pair of each partition. A
 carry its 192 sample bits. The dclk tree of the new partition is 24 ps longer on average at SS than in release
 1.1 (mean 252.7 ps against 228.7 ps) with less skew (19 ps against 33 ps), within its limits; its cause was not
 traced.
+
+Review of the pair mask ECO
+===========================
+
+Release 1.3 adds a per-channel pair mask to the trim update as a functional ECO on the routed top of release 1.2
+(specification, section Pair mask (release 1.3)). The plan and the RTL patch were reviewed from the requirements
+and the changed plan by a reader who had no part in the change, by working cases through them cycle by cycle. The
+reading took in the new section, the sections Learning, Clocks, resets and modes, Clock tree and regions, Scan and
+Floorplan of the specification, the top registers, collisions and resets of the interface specification, the ECO's
+design description and sign-off configuration, and the release 1.2 run records and region table. The base and the
+patched RTL were synthesized, the ECO's bench group was run, and the patched learning engine and packet unit were
+simulated on their own in a unit bench that is not kept. Rows P1 to P11 are the findings. None of them is fixed
+yet, so the Fix column gives the fix proposed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The specification says that the threshold compare's path gains no logic, and in the RTL it gains none. Step 2
+       of the ECO, however, copies the whole fan-in cone of every changed register, and the step queue and credit
+       registers change with ``step_needed``. In the patched synthesis the cone of those registers of ``u_learn0``
+       holds 216 gates and starts at ``total`` and at the packet unit's ``threshold``, so the compare itself comes in
+       as new gates, placed in the gaps and repaired on their own. In the base synthesis's estimate this path
+       (``total[0]`` to ``credits[2]``, +4.7 ps) is one of the four tightest paths that it lists, and the run records
+       give no routed slack for it. The lookup's gates also load ``word_valid``, ``word_index`` and ``word_pair``,
+       which select the load or add of ``total``, the tightest path of both estimates (+3.8 ps before the
+       patch, -1.8 ps after).
+     - high
+     - The netlist step keeps every routed gate whose function the patch leaves unchanged, so that in each engine
+       only the gates behind the compare's result (its AND with ``total_live`` and the credit release) are new.
+       Another way is to apply the mask where a cleared word is zeroed, so that a masked pair's total is 0 and the
+       compare, queue and credit registers keep their cones (the lookup rule then applies to each word). The ECO's
+       run record gives the routed slack at ``credits``, ``queue_*`` and ``total`` before and after.
+     - the ECO's sign-off timing at SS, and its worst paths against release 1.2's at those endpoints
+   * - P2
+     - The ECO's frozen table keeps ``placement`` and ``clock_tree``. The sign-off command reads the first as no
+       start cell moved or removed, and the second as the tree's cells, places and sinks. Step 2 removes the gates
+       that no register uses any more (846 gates of the base synthesis feed only the changed registers), and step
+       4 adds 260 sinks to the tree, so the frozen check fails on every correct run. The start DEF is filled, too,
+       so the gaps of step 3 exist only where fill cells are taken out.
+     - high
+     - ``clock_tree`` leaves the frozen table, and the region table on the ECO's layout stands for it. The removed
+       gates and fill cells are listed as exceptions with their reason, or the ECO starts from the database before
+       fill, and the ECO steps say which.
+     - frozen check of the ECO's sign-off, and the region table on the ECO's layout
+   * - P3
+     - The ECO's sign-off configuration includes only the top's limits and repeats two of the top's own tables (the
+       ``pkt_ready`` budget and the bump sources). It lacks the others, which are the ``func`` and ``shift`` modes
+       with their constraints, the partition's LEF, Liberty and GDS and the SRAM models, the reserved packet bits,
+       the scan insertion and the four reset crossings. Timing in the shift mode and against the partition's views,
+       equivalence with scan inserted, and the crossing and structure checks then run without what the base gives
+       them. The configuration reads as valid, and of its checks only the bench group was run (P5).
+     - high
+     - The tables move into one file that both configurations include, since no included file can override
+       another, or the ECO's configuration repeats them.
+     - a full sign-off run of the ECO's configuration
+   * - P4
+     - The target ``cells_added`` is twice 1,363 cells, the difference of two whole syntheses (22,090 against 20,727
+       cells and 5,376 against 5,116 registers, which a synthesis of the patched copy reproduces). Step 2 adds the
+       changed registers' cones instead. In the patched synthesis these hold 2,278 gates, which with the 260 new
+       flops make 2,538 cells, 93% of the 2,726 allowed before any repair, hold or scan enable buffer. The 1,702 nets
+       of the netlist step are fewer than those gates' output nets, and neither the step nor its count is kept in the
+       repository or the run records. The text for ``nets_rerouted`` (twice 1,702 plus two nets for each new flop)
+       gives 3,924, while the target of 4,444 is twice the sum of 1,702 and 520.
+     - medium
+     - The targets are derived from the netlist step as built, kept as a script whose counts go into a run
+       record, and the derivation states the sum that it doubles.
+     - figures ``cells_added`` and ``nets_rerouted`` of the ECO's sign-off, and its run record
+   * - P5
+     - The ECO's design description runs test=pair_mask, but the ECO's patches hold only the RTL and the testbench
+       has no such run. ``make bench-pair_mask`` on a copy of the tree that holds the ECO passed 18 of 19 items in
+       168 s and failed on "unknown run pair_mask". The reference model has no mask either. No run sets a mask bit,
+       so the mutants of the new logic cannot be killed.
+     - high
+     - A testbench patch beside the RTL patch adds the run that the specification lists, and the reference model
+       takes the mask.
+     - test=pair_mask in ``make bench-pair_mask``, and the ECO's mutants run
+   * - P6
+     - For a write during an update, the boundary is the cycle in which the pair's fourth word stands in the word
+       register, and the interface specification says only that the pairs looked up after the write use the new
+       bit. Neither the lookup nor the word register shows at a port, and a pair's step reaches the trim port
+       through the command FIFO after a delay that depends on the dclk phase. test=pair_mask, which drives and
+       checks the ports only, therefore cannot find the boundary cycle that the specification asks it to check.
+     - medium
+     - The interface specification gives a rule that a bench can check at the ports. A write that leaves the queue
+       while TOP_STATUS bit 3 is clear acts on the whole next update. During an update the pairs are looked up in
+       increasing order, so a write acts on every pair from some pair on and never on a pair whose step has been
+       sent, and moving the write later changes each pair's outcome at most once. The exact cycle is left to the
+       engine's assertions.
+     - test=pair_mask, and the patch's two assertions in every run
+   * - P7
+     - The 256 mask flops are centre sinks of cclk, a tree of 500 sinks in the release 1.2 region table. Step 4
+       hangs them on the nearest existing leaves and does not rebuild the tree, so the centre's leaves carry about
+       half as much load again. The same leaves clock the packet and status port registers. At FF the farthest
+       cclk port register from the mean is ``u_pkt.sts_data[9]``, 12.1 ps late, and over all port registers the
+       offset is 19.6 ps at SS, against 25 ps.
+     - medium
+     - The mask flops hang on centre leaves that clock no port register, or get a leaf buffer of their own on the
+       centre's drop, balanced to the centre's mean.
+     - region table on the ECO's layout (cclk port registers, top logic, all cclk sinks)
+   * - P8
+     - The plan judges the room for the new cells by the north band's slices, whose 600 um2 of cells is the first
+       estimate. Release 1.1 measured 4,848 um2 of top cells, about twice as much a slice. The new cells land mostly
+       at the centre, not near the engines. Of the mask's own cones, 656 gates and all 256 flops sit in the packet
+       unit (about 157 um2, the flops taken as scan flops), against about 6.5 um2 in each engine, and the cones of P1
+       bring another 500 gates of the packet unit. No figure gives the free area around the packet unit, where no
+       base cell may move.
+     - low
+     - The North band figures are brought to the measured areas, and the ECO steps give the free site area around
+       the packet unit on the release 1.2 layout.
+     - the ECO's placement step with no base cell moved, and level counts on the ECO's layout
+   * - P9
+     - The ECO steps connect each new flop's scan input and clock, but not its scan enable. The base flow buffers
+       ``scan_en`` at 24 loads a buffer, so the 256 flops at the centre need about 11 buffers of their own, and the
+       settling times in the integration notes (847.0 ps at SS over the top's 5,104 pins) no longer hold. The Scan
+       text also says that every scan input stays fed from a flop on the same leaf. The spliced flop takes the
+       scan input of the flop that it stands ahead of, which lies on the same or a later leaf, or is a scan input
+       port.
+     - medium
+     - Step 4 adds scan enable buffers at 24 loads for the new flops, and their nets count in ``nets_rerouted``.
+       The scan enable arrival check runs on the ECO's layout and the integration notes take its figures. The Scan
+       text says "the same or a later leaf".
+     - ``make scan-en-arrival`` and the scan flush on the ECO's netlist, and the sign-off's electrical check
+   * - P10
+     - The mean hold counts a masked pair's code. Three pairs masked while they rest at code 63, with the other 61 at
+       32, lift the sum of the 64 codes to 2,141, past the hold's 2,112, so each update end moves every code down by
+       one, the masked ones included, while learning moves the others back. The three codes walk down to 53 before
+       the sum stays inside the band. Two pairs at 63 (a sum of 2,110) stay where they are. The specification says
+       that the hold moves masked codes, but not that a few parked pairs keep it firing.
+     - low
+     - The section Pair mask states the limit, and a pair that is to stay at its code is parked near 32.
+     - test=pair_mask with three pairs masked at code 63
+   * - P11
+     - The mask flops take no clock gate, so 256 more flops are clocked in every cycle. At the release 1.2 top's
+       clock power for each of its own sinks (4.23 mW over 5,108 sinks) that is about 0.21 mW, most of the 0.28 mW
+       by which the top of release 1.2 (157.32 mW) stayed under release 1.1's (157.60 mW), the comparison that the
+       targets table still makes.
+     - low
+     - The ECO's run record gives its power against release 1.2's and says whether the comparison with release 1.1
+       still holds.
+     - sign-off power of the ECO at TT on the workload
+
+Cases worked with no fault: the lookup sits where the specification puts it. The fourth word of pair p is
+registered at edge E, its mask bit is read in the cycle from E to E + 1 and lands in ``total_live`` beside
+``total_valid`` at E + 1, and the step condition in the next cycle has the same depth as before. A mask write
+that leaves the queue in the cycle before E lands at E and decides the pair, and one that lands at E + 1 does not,
+which the unit bench showed at edges 76 and 77 of its update. A masked pair frees its credit in the cycle of its
+total, the update end is sent once the credits reach zero, STEPS counts only the steps sent and UPDATES counts the
+end. This also held with an all-ones mask and with the command port ready in 3 cycles of 10. The mask's wires run
+about 180 to 270 um from the centre to the engines of slices 0 and 3, as THRESHOLD's already do, but they end in
+their own flop, a whole cycle from the mask register, and not in the compare. In the packet unit, registers 7 to
+10 are written at once for the packet's channel, 16 bits each, reset by the cclk reset alone, and read back
+through the channel select. Registers 0 to 6 keep their values, 11 to 15 read 0, and a partition write to
+register 7 leaves the masks alone. The masks sit on the ungated cclk, so a write lands whether or not the engine's
+gate is open. ``total_live`` loads at every edge of the engine's clock, as ``total_valid`` does, and an update
+keeps that clock running until its end is taken, so a stale bit is never used. After the cclk reset, a write held
+from the first cycle is taken at the first edge with ``pkt_ready`` high, when the registers are already out of
+reset, and lands once. A dclk reset of one channel alone keeps its masks, their writes and reads are carried out
+during it, and the running update's words count zero, so no pair steps whatever its mask. The patched RTL passes
+the eleven runs of the base testbench and adds no lint warning. Each engine takes about 6.5 um2 of new cells in a
+slice with about 10,000 um2 free, and the whole ECO at most about 310 um2, which leaves the top at about 52.3% of
+its core. Splicing a new flop ahead of a chain flop never changes a chain's last flop, so the chain ends next to
+the scan outputs, the strongest last flop and the rule that no chain ends on a synchronizer's first stage all
+hold. ``total_live`` sits behind the engine's gate, whose test enable is ``scan_en``, so it shifts.
+
+The rows were answered on the ECO's first layouts as follows. P1 did not arise as feared: the netlist step proves
+by function which routed gates still serve (2,475 nets) and keeps them, so each engine took 46 new cells (the
+lookup and ``total_live``) and the compare's gates stayed where they were. P2 is met by exceptions: the frozen
+table names the 115 removed gates of the old cones and the 260 new sinks, a script writes that list, and
+``make eco-except`` compares it with each run. Fill cells are not counted by the frozen check. P3 was a misreading:
+the ECO's configuration repeats every table of the top's own configuration below its first lines (modes, macros,
+scan insertion, crossings, allowed unread bits and bump sources). P4's wording is corrected to the sum that the
+target doubles, and the netlist step's counts are in the ECO's run record. P5 is met by the testbench patch and
+its run ``pair_mask``. P6 is met by the rule at the ports that the specification and the interface specification
+now give, which the run checks by moving the write one cycle at a time. P7 is checked by the region table on the
+ECO's layout, whose cclk port registers lie 19.2 ps from the mean at SS against 19.6 ps before. P8 is checked by
+the frozen placement (no base cell moved) and the level counts. For P9 each spliced flop takes the scan enable net
+of the flop behind it, repair may buffer that net, and the scan flush and the scan enable arrival check run on the
+ECO's netlist. The Scan text now reads "the same or a later leaf". P10 is stated in the specification. P11 is
+answered in the ECO's run record, which gives its power against release 1.2's.
