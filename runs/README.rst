@@ -705,6 +705,29 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - 37,259
      - 4,606
 
+   * - Pair mask ECO, first layout (new cells' names lost their escapes; 57 base cells moved by repair)
+     - d598efb
+     - dac_backend_pair_mask
+     - GDS
+     - +15.5
+     - 0
+     - +6.3
+     - n/r
+     - 0
+     - 39,462
+     - 4,889
+   * - Pair mask ECO: layout and sign-off command without the function group (23 checks passed)
+     - ea89ff4
+     - dac_backend_pair_mask
+     - GDS
+     - +15.5
+     - 0
+     - +6.3
+     - n/r
+     - 0
+     - 39,462
+     - 4,889
+
 Records:
 
 - `Trial synthesis and the choice of NUM_ACC <trial-synthesis.rst>`_
@@ -722,3 +745,4 @@ Records:
 - `Sample FIFO crossing group <clock-crossings.rst>`_
 - `Outline recovery (release 1.2) <outline-recovery.rst>`_
 - `Release 1.2 <release-1.2.rst>`_
+- `Pair mask ECO (release 1.3) <eco-pair-mask.rst>`_
