@@ -709,13 +709,13 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - d598efb
      - dac_backend_pair_mask
      - GDS
-     - +15.5
+     - +15.3
      - 0
-     - +6.3
+     - +5.6
      - n/r
      - 0
-     - 39,462
-     - 4,889
+     - n/r
+     - n/r
    * - Pair mask ECO: layout and sign-off command without the function group (23 checks passed)
      - ea89ff4
      - dac_backend_pair_mask
