@@ -140,7 +140,8 @@ handoff: views-dac_channel views-dac_backend views-pair_mask
 	cp $(ECO_DIR)/final/dac_backend.gds $(ECO_DIR)/final/dac_backend.v $(ECO_DIR)/final/dac_backend.spef \
 	  $(ECO_DIR)/views/dac_backend.lef $(ECO_DIR)/views/dac_backend.def $(ECO_DIR)/views/dac_backend_slow.lib \
 	  $(ECO_DIR)/views/dac_backend_fast.lib $(ECO_DIR)/views/dac_backend_typical.lib \
-	  constraints/dac_backend.func.sdc constraints/dac_backend.shift.sdc $(HANDOFF)/dac_backend_pair_mask/	@echo "handoff: wrote $(HANDOFF)"; ls -l $(HANDOFF)/*
+	  constraints/dac_backend.func.sdc constraints/dac_backend.shift.sdc $(HANDOFF)/dac_backend_pair_mask/
+	@echo "handoff: wrote $(HANDOFF)"; ls -l $(HANDOFF)/*
 
 # the landing test: what CI runs
 test: model-test bench mutants coverage place-dac_channel equiv-dac_channel synth-dac_backend early check-floorplan \
