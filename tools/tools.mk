@@ -340,9 +340,11 @@ $(eval $(call stage_rules,dac_backend))
 # parasitics unless the routed flow's are newer, else the routed flow's, else the clock tree or placed
 # database, whose netlist and estimated parasitics it writes. Each check writes summary.txt beside its log and fails on any miss.
 # The -case targets run a check once on a bad input from tests/cases/, which it must refuse.
+# LEVEL_CHECK_RUN, LEVEL_CHECK_FINAL and LEVEL_CHECK_RESULTS name the sign-off run, the routed outputs
+# and the flow's results folder that a level's inputs come from; checks-pair_mask points the top's at the ECO.
 
 POPPY ?= poppy
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 1800
 dac_channel_CHECK_DB ?=
@@ -351,6 +353,8 @@ dac_channel_CHECK_RUN ?= $(BUILD)/signoff/dac_channel
 dac_backend_CHECK_RUN ?= $(BUILD)/signoff/dac_backend
 dac_channel_CHECK_FINAL ?= $(BUILD)/dac_channel/final
 dac_backend_CHECK_FINAL ?= $(BUILD)/dac_backend/final
+dac_channel_CHECK_RESULTS ?= $(dac_channel_RESULTS)
+dac_backend_CHECK_RESULTS ?= $(dac_backend_RESULTS)
 dac_channel_CHECK_LIBS = $(SS_LIBS)
 dac_backend_CHECK_LIBS = $(SS_LIBS) $(SRAM_LIBS) $(PARTITION_VIEWS)/dac_channel_slow.lib
 CHECK_MODELS := tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv
@@ -377,7 +381,7 @@ check-inputs-$(1):
 	else \
 	  db="$$($(1)_CHECK_DB)"; \
 	  for stage in 4_cts 3_5_place_dp; do \
-	    [ -n "$$$$db" ] || [ ! -f $$($(1)_RESULTS)/$$$$stage.odb ] || db=$$($(1)_RESULTS)/$$$$stage.odb; \
+	    [ -n "$$$$db" ] || [ ! -f $$($(1)_CHECK_RESULTS)/$$$$stage.odb ] || db=$$($(1)_CHECK_RESULTS)/$$$$stage.odb; \
 	  done; \
 	  [ -n "$$$$db" ] && [ -f "$$$$db" ] || { echo "check-inputs-$(1): no layout of $(1) to check" >&2; exit 1; }; \
 	  echo "check-inputs-$(1): netlist and estimated parasitics from $$$$db"; \
@@ -457,10 +461,14 @@ scan-flush-cut:
 	$(call run_scan_flush,$(CHECKS)/scan/dac_channel_cut,dac_channel,$(scan_netlists_dac_channel),5,--cut tests/cases/scan_chain_cut.json)
 
 # four-state reset of the top's RTL: no control output unknown after every domain's reset
-RESET_FILES = $(dac_backend_FILES) tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv \
+# RESET_TOP_FILES are the top's sources and RESET_SOURCE the folder of their RTL, which RESET_RTL
+# replaces with a copy.
+RESET_TOP_FILES ?= $(dac_backend_FILES)
+RESET_SOURCE ?= rtl
+RESET_FILES = $(RESET_TOP_FILES) tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv \
   scripts/clock_gate_model.sv scripts/reset_known_tb.sv
 
-RESET_RTL ?= rtl
+RESET_RTL ?= $(RESET_SOURCE)
 RESET_OUT ?= $(CHECKS)/reset
 
 .PHONY: reset-known reset-known-case
@@ -468,7 +476,7 @@ reset-known:
 	@echo "reset-known: four-state simulation of the RTL in $(RESET_RTL)"
 	rm -rf $(RESET_OUT)
 	mkdir -p $(RESET_OUT)
-	printf '%s\n' $(patsubst rtl/%,$(RESET_RTL)/%,$(RESET_FILES)) > $(RESET_OUT)/files.f
+	printf '%s\n' $(patsubst $(RESET_SOURCE)/%,$(RESET_RTL)/%,$(RESET_FILES)) > $(RESET_OUT)/files.f
 	status=0; timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(RESET_OUT)/files.f --top reset_known_tb --seed 1 \
 	  > $(RESET_OUT)/simulation.log 2>&1 || status=$$?; \
 	grep "^reset_known:" $(RESET_OUT)/simulation.log | tee $(RESET_OUT)/summary.txt || true; \
@@ -478,7 +486,7 @@ reset-known-case:
 	@echo "reset-known-case: an RTL copy with the trim codes' reset taken off must fail"
 	rm -rf $(CHECKS)/reset_case
 	mkdir -p $(CHECKS)/reset_case
-	cp -r rtl $(CHECKS)/reset_case/rtl
+	cp -r $(RESET_SOURCE) $(CHECKS)/reset_case/rtl
 	patch -p1 -d $(CHECKS)/reset_case < tests/cases/reset_trim_codes_removed.patch
 	if $(MAKE) --no-print-directory reset-known RESET_RTL=$(CHECKS)/reset_case/rtl RESET_OUT=$(CHECKS)/reset_case/run \
 	  > $(CHECKS)/reset_case/make.log 2>&1; then \
