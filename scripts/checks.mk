@@ -19,6 +19,9 @@ dac_backend_COUNT_STAGE ?=
 count_def = $(or $($(1)_COUNT_DEF),$(firstword $(wildcard $(BUILD)/$(1)/views/$(1).def $(BUILD)/$(1)/final/$(1).def) $(BUILD)/$(1)/place/$(1).def))
 count_stage = $(or $($(1)_COUNT_STAGE),$(if $(wildcard $(BUILD)/$(1)/views/$(1).def $(BUILD)/$(1)/final/$(1).def),routed,placed))
 
+# the top's placed DEF, whose M7 blockages count where the top's DEF has lost them
+dac_backend_RESERVE_DEF ?= $(BUILD)/dac_backend/place/dac_backend.def
+
 .PHONY: level-counts level-counts-case
 level-counts:
 	mkdir -p $(CHECKS)/counts
@@ -28,7 +31,7 @@ level-counts:
 	  --out $(CHECKS)/counts/dac_channel.txt || status=1; \
 	$(PYTHON) scripts/level_counts.py --level dac_backend --def $(call count_def,dac_backend) \
 	  --stage $(call count_stage,dac_backend) --config flow/dac_backend/config.mk --lef $(COUNT_LEFS) \
-	  --partition-def $(call count_def,dac_channel) $(if $(wildcard $(BUILD)/dac_backend/place/dac_backend.def),--reserve-def $(BUILD)/dac_backend/place/dac_backend.def) \
+	  --partition-def $(call count_def,dac_channel) $(if $(wildcard $(dac_backend_RESERVE_DEF)),--reserve-def $(dac_backend_RESERVE_DEF)) \
 	  --out $(CHECKS)/counts/dac_backend.txt || status=1; \
 	exit $$status
 
@@ -51,17 +54,20 @@ export REGION_TOP_DEF REGION_PARTITION_DEF
 
 # committed results, written from the checks' measurements
 # Each is written even when its check fails, and the target then fails too, so that a failing figure
-# is kept with the rest.
+# is kept with the rest. RESULTS_TARGET, where set, is the make target that their first line names,
+# and dac_backend_CHECK_NAME names the top in their note.
 RESULTS ?= runs
+RESULTS_TARGET ?=
+dac_backend_CHECK_NAME ?= dac_backend
 inputs_note = dac_channel from $$(cmp -s $(CHECKS)/inputs/dac_channel/dac_channel.v $(dac_channel_CHECK_RUN)/layout/final.v \
   && echo "its sign-off run" || echo "the flow") with $$(cat $(CHECKS)/inputs/dac_channel/dac_channel.parasitics) parasitics, \
-  dac_backend from $$(cmp -s $(CHECKS)/inputs/dac_backend/dac_backend.v $(dac_backend_CHECK_RUN)/layout/final.v \
+  $(dac_backend_CHECK_NAME) from $$(cmp -s $(CHECKS)/inputs/dac_backend/dac_backend.v $(dac_backend_CHECK_RUN)/layout/final.v \
   && echo "its sign-off run" || echo "the flow") with $$(cat $(CHECKS)/inputs/dac_backend/dac_backend.parasitics) parasitics
 
 .PHONY: region-table-result flat-timing-result
 region-table-result:
 	@status=0; $(MAKE) --no-print-directory region-table || status=1; \
-	$(PYTHON) scripts/region_table.py --target region-table-result --out $(RESULTS)/region-table.txt \
+	$(PYTHON) scripts/region_table.py --target $(or $(RESULTS_TARGET),region-table-result) --out $(RESULTS)/region-table.txt \
 	  --note "Netlists: $(inputs_note)." --measurements \
 	  $(CHECKS)/regions/dac_channel_slow.tsv $(CHECKS)/regions/dac_channel_fast.tsv \
 	  $(CHECKS)/regions/flat_slow/regions.tsv $(CHECKS)/regions/flat_fast/regions.tsv > /dev/null || status=1; \
@@ -70,7 +76,7 @@ region-table-result:
 flat-timing-result:
 	@status=0; $(MAKE) --no-print-directory flat-timing || status=1; \
 	$(PYTHON) scripts/flat_results.py --flat $(CHECKS)/flat --out $(RESULTS)/flat-timing.txt \
-	  --note "Netlists: $(inputs_note)." > /dev/null || status=1; \
+	  $(if $(RESULTS_TARGET),--target $(RESULTS_TARGET) )--note "Netlists: $(inputs_note)." > /dev/null || status=1; \
 	echo "flat-timing-result: wrote $(RESULTS)/flat-timing.txt, status $$status"; exit $$status
 
 # five worst setup and hold paths of a level's sign-off run, for its run record
@@ -105,11 +111,12 @@ hold-classes-case:
 # The top's IR drop sources against the bumps of its routed DEF: a bump row every 35 um centred on the
 # die, a column on every fifth M9 strap pair (36 um)
 BUMP_DEF ?= $(BUILD)/dac_backend/final/dac_backend.def
+BUMP_CHECK ?= signoff/dac_backend.toml
 BUMP_OPTIONS := --column-pitch 36 --row-pitch 35
 .PHONY: bump-sources bump-sources-case
 bump-sources:
 	mkdir -p $(CHECKS)/bumps
-	$(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) $(BUMP_OPTIONS) --check signoff/dac_backend.toml \
+	$(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) $(BUMP_OPTIONS) --check $(BUMP_CHECK) \
 	  > $(CHECKS)/bumps/check.log || { tail -1 $(CHECKS)/bumps/check.log; exit 1; }
 	tail -1 $(CHECKS)/bumps/check.log
 
@@ -190,8 +197,12 @@ abstract-vs-flat-case:
 	@echo "abstract-vs-flat-case: the slow view was refused"
 
 # the hand-off folder once make handoff has filled it, else each level's views and constraints
-handoff_dir = $(if $(wildcard $(BUILD)/handoff/$(1)/$(1).lef),$(BUILD)/handoff/$(1),$(BUILD)/$(1)/views)
-handoff_sdc = $(if $(wildcard $(BUILD)/handoff/$(1)/$(1).func.sdc),$(BUILD)/handoff/$(1),constraints)
+dac_channel_HANDOFF ?= $(BUILD)/handoff/dac_channel
+dac_backend_HANDOFF ?= $(BUILD)/handoff/dac_backend
+dac_channel_VIEWS ?= $(BUILD)/dac_channel/views
+dac_backend_VIEWS ?= $(BUILD)/dac_backend/views
+handoff_dir = $(if $(wildcard $($(1)_HANDOFF)/$(1).lef),$($(1)_HANDOFF),$($(1)_VIEWS))
+handoff_sdc = $(if $(wildcard $($(1)_HANDOFF)/$(1).func.sdc),$($(1)_HANDOFF),constraints)
 
 # run_handoff_views: level, views folder, output, extra options
 define run_handoff_views
@@ -218,3 +229,34 @@ handoff-views-case:
 	  echo "handoff-views-case: the slow view passed as the fast one" >&2; exit 1; fi
 	grep "FAIL lib/fast_below_slow" $(HANDOFF_CHECK)/views_case/run.log
 	@echo "handoff-views-case: the slow view was refused"
+
+# every project check on the top of the pair mask ECO, and every check once on its bad input
+# The top's inputs are the ECO's sign-off run once it is there and no older than the ECO's layout, else
+# that layout, with the ECO's views, DEF, sign-off configuration and patched RTL. The partition is the
+# base's. Outputs go to folders of their own and the committed results to runs/pair_mask/, so that the
+# base's stay as they are. No input falls back to the base top's: a missing one fails its check.
+PAIR_MASK_RUN ?= $(BUILD)/signoff/dac_backend_pair_mask
+PAIR_MASK_CHECKS ?= $(BUILD)/checks/pair_mask
+PAIR_MASK_HANDOFF_CHECK ?= $(BUILD)/handoff-check/pair_mask
+PAIR_MASK_RESULTS ?= $(RESULTS)/pair_mask
+pair_mask_final = $(ECO_DIR)/final
+pair_mask_settings = CHECKS=$(PAIR_MASK_CHECKS) HANDOFF_CHECK=$(PAIR_MASK_HANDOFF_CHECK) \
+  RESULTS=$(PAIR_MASK_RESULTS) RESULTS_TARGET=$(1) dac_backend_CHECK_NAME="dac_backend with the pair mask ECO" \
+  dac_backend_CHECK_RUN=$(PAIR_MASK_RUN) dac_backend_CHECK_FINAL=$(pair_mask_final) \
+  dac_backend_CHECK_RESULTS=$(ECO_RESULTS) \
+  dac_backend_COUNT_DEF=$(firstword $(wildcard $(ECO_DIR)/views/dac_backend.def) $(pair_mask_final)/dac_backend.def) \
+  dac_backend_COUNT_STAGE=routed \
+  REGION_TOP_DEF="$(PAIR_MASK_RUN)/layout/final.def $(pair_mask_final)/dac_backend.def" \
+  AVF_TOP_NETLIST=$(pair_mask_final)/dac_backend.v AVF_TOP_SPEF=$(pair_mask_final)/dac_backend.spef \
+  dac_backend_HANDOFF=$(BUILD)/handoff/dac_backend_pair_mask dac_backend_VIEWS=$(ECO_DIR)/views \
+  BUMP_DEF=$(pair_mask_final)/dac_backend.def BUMP_CHECK=signoff/dac_backend_pair_mask.toml \
+  RESET_TOP_FILES="$(ECO_FILES)" RESET_SOURCE=$(ECO_SRC)/rtl
+
+.PHONY: checks-pair_mask checks-cases-pair_mask
+checks-pair_mask: eco-src
+	@echo "checks-pair_mask: the ECO's top from $(PAIR_MASK_RUN) or $(pair_mask_final), outputs in $(PAIR_MASK_CHECKS)"
+	$(MAKE) --no-print-directory -k checks $(call pair_mask_settings,checks-pair_mask)
+
+checks-cases-pair_mask: eco-src
+	@echo "checks-cases-pair_mask: each check once on a bad input, the top's from the ECO"
+	$(MAKE) --no-print-directory -k checks-cases $(call pair_mask_settings,checks-cases-pair_mask)

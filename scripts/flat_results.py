@@ -71,6 +71,7 @@ def main():
     if arguments.note:
         lines.append(arguments.note)
     lines += [f"FAIL {failure}" for failure in failures]
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if failures:
