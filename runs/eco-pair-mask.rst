@@ -108,12 +108,28 @@ Before and after
    * - cclk port registers from the mean, SS
      - 19.6 ps
      - 19.2 ps
+   * - top's own scan chains (flops)
+     - 2,548 and 2,548
+     - 2,659 and 2,697
+   * - scan_en settling at SS, top's own flops, all flops
+     - 847.0, 1,286.3 ps
+     - 853.1, 1,295.0 ps
+   * - flat timing, boundary inputs' setup, SS
+     - +90.7 ps
+     - +83.0 ps
 
 The worst setup and hold paths are release 1.2's, so the ECO's own paths all have more slack. On the step path the
 slack fell without any new logic on it: at SS the credit count's worst input has 40.6 ps against 52.4 ps before,
 the step queue's write pointer 90.6 against 102.5 ps and ``total_live`` itself 102.3 ps, because ``total_live``
 sits where the gaps were and drives the step condition in place of ``total_valid``. The 256 ungated mask flops and
 their clock leaves add 0.46 mW, which takes the top above release 1.1's 157.60 mW.
+
+The project's checks ran on the ECO's top with its sign-off netlist and parasitics (``make checks-pair_mask``)
+and passed, and each bad-input case was refused (``make checks-cases-pair_mask``). The scan flush shifted all 22
+chains in order, the four-state reset check found no unknown control output on the patched RTL, flat timing and
+the region table passed at SS and FF, the level counts gave 52.2% (window 50 to 54%), the partition's views
+matched flat timing within 3.8 ps and the hand-off views, bump sources, clock crossings and scan enable arrival
+passed. The results are in ``runs/pair_mask/``.
 
 Five worst paths
 ----------------

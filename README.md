@@ -117,13 +117,19 @@ make test
 `.ci/run` installs what the test uses and runs this command. It runs the reference model's self-test, the bench,
 mutants and coverage at both levels through the sign-off command (`signoff run --only ...`), synthesis and the flow through
 detailed placement of `dac_channel`, the equivalence check of that netlist against the RTL, `signoff run --early` on both
-levels, and the floorplan and scan check.
+levels, and the floorplan and scan check. For the pair mask ECO it runs the patched model's self-test, and the lock,
+design, bench and mutants checks of `signoff/dac_backend_pair_mask.toml` on the patched copy of the RTL, model and
+testbench that `make eco-src` writes under `build/eco/pair_mask/src/`.
 
-`make signoff` builds both levels from the sources to GDS, runs `signoff run` on each, and then the project's
-own checks (scan flush, four-state reset, flat timing, region table, level counts, the partition's timing view
-against its layout, the hand-off views) and each check once on a bad input. It writes the region table and the
-flat timing results into `runs/`. `make handoff` collects the GDS, LEF, DEF, Liberty, netlist, SPEF and SDC of both levels in
-`build/handoff/`, as the integration notes describe. `make hold-buffers HOLD_LEVEL=LEVEL` counts a routed level's
+`make signoff` builds both levels from the sources to GDS, then the pair mask ECO on the routed top
+(`make eco-pair_mask views-pair_mask equiv-pair_mask`), runs `signoff run` on all three configurations, and then
+the project's own checks (scan flush, four-state reset, flat timing, region table, level counts, the partition's
+timing view against its layout, the hand-off views, bump sources, clock crossings, scan enable arrival) and each
+check once on a bad input, on the base top (`make checks checks-cases`) and on the ECO's (`make checks-pair_mask
+checks-cases-pair_mask`). It writes the region table and the flat timing results into `runs/` and, for the ECO,
+into `runs/pair_mask/`. `make eco-except` compares the frozen exceptions of the ECO's configuration with the cells
+that its run removed. `make handoff` collects the GDS, LEF, DEF, Liberty, netlist, SPEF and SDC of both levels and
+of the ECO's top in `build/handoff/`, as the integration notes describe. `make hold-buffers HOLD_LEVEL=LEVEL` counts a routed level's
 hold buffers by the kind of path they sit on, and `make hold-margin HOLD_LEVEL=LEVEL` compares the repair's
 estimates with a sign-off run endpoint by endpoint and predicts the worst sign-off hold slack at each margin
 (run record Hold and scan recovery (release 1.1)).
@@ -142,7 +148,9 @@ simulation and equivalence tools, their versions and the step each one runs are 
 | `tb/` | the self-checking top-level testbench, the SRAM models and the generated vectors |
 | `model/` | the reference model in Python and the vector generator |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | flow settings and the floorplan, power grid, pin, scan and clock scripts of each level |
+| `flow/` | flow settings and the floorplan, power grid, pin, scan and clock scripts of each level, and the ECO's placement, scan and routing steps (`flow/pair_mask/`) |
+| `eco/pair_mask/` | the pair mask ECO's patches to the RTL, the model and the testbench |
+| `designs/` | the design descriptions of each level and of the ECO's patched copy |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
