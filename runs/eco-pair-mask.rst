@@ -96,9 +96,9 @@ Before and after
    * - placed cells of the top
      - 37,259
      - 39,462
-   * - hold buffers (HB cells in the netlist)
-     - 2,255
-     - 2,284
+   * - hold buffers, by the kind of path (make hold-buffers at FF)
+     - 2,258 (751 functional, 297 scan)
+     - 2,289 (781 functional, 298 scan)
    * - learning engine region, SS insertion and skew
      - 436.3, 23.0 ps, 2,040 sinks
      - 437.4, 22.9 ps, 2,044 sinks
