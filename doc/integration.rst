@@ -14,6 +14,44 @@ runs of both levels and the project's checks in that run's ``make signoff``. Eve
 includes the SRAMs rests on their typical-only views, and every figure taken through a timing view rather than
 the layout is an abstract's. Both kinds are marked as estimates.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the pair mask ECO (specification, section Pair mask (release 1.3)), made on the
+routed top. Its top takes the place of release 1.2's in the hand-off (``build/handoff/dac_backend_pair_mask``
+after ``make handoff``). The outline, pins, ports, partitions, SRAMs, power grid and clock tree are release 1.2's,
+and no base cell has moved, so the figures of these notes hold for it but for those below. The ECO adds 2,318
+cells, mostly beside the packet unit at the centre of the north band, and removes 115. Its figures come from the
+ECO's sign-off run (run record Pair mask ECO (release 1.3)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - top registers of each channel
+     - 0 to 6
+     - 0 to 10, PAIR_MASK0 to PAIR_MASK3 added (interface specification, Top registers)
+   * - power at TT on the workload, with partitions (estimate)
+     - 157.32 mW
+     - 157.78 mW
+   * - setup and hold at the top, SS and FF
+     - +15.5 ps, +6.2 ps
+     - +15.5 ps, +6.3 ps
+   * - ``scan_in[20]``, ``scan_in[21]`` chain length
+     - 2,548 and 2,548 registers
+     - 2,659 and 2,697 registers, each shifting inverted
+   * - scan enable settling at SS, the top's own pins, all pins
+     - 847.0 ps, 1,286.3 ps
+     - 853.1 ps, 1,295.0 ps
+   * - utilization (level counts)
+     - 52.0%
+     - 52.2%
+
+The timing views of the top are written again from the ECO's layout, and the scan flush and every other project
+check were run on it (``make checks-pair_mask``).
+
 Outline and placement
 ---------------------
 

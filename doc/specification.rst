@@ -1191,7 +1191,8 @@ Each channel has four more top registers, PAIR_MASK0 to PAIR_MASK3 (numbers 7 to
 stand for pairs 16n to 16n + 15, bit 0 for the lowest. The registers are read and written like the other top
 registers and reset to 0 with the cclk reset.
 
-A pair whose bit is set gets no step command in an update, and STEPS does not count it. The engine still reads the
+A pair whose bit is set gets no step command in an update, and STEPS does not count it. STEPS counts every step
+command that the engine sends, including one that the top drops while it sees the channel in dclk reset. The engine still reads the
 pair's four words, sets their cleared flags and forms the pair's total exactly as before, so the store, the order of
 the update's reads and its end are unchanged. The masked pair's total frees its place in the step queue as a total
 under the threshold does. The update end is still sent, so the partition's mean hold still moves a masked pair's code

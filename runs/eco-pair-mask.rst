@@ -131,6 +131,20 @@ the region table passed at SS and FF, the level counts gave 52.2% (window 50 to 
 matched flat timing within 3.8 ps and the hand-off views, bump sources, clock crossings and scan enable arrival
 passed. The results are in ``runs/pair_mask/``.
 
+Testbench, coverage and mutants
+-------------------------------
+
+The testbench patch adds the run ``pair_mask`` and changes no base run or check. With it the bench passed all 12
+runs on the patched copy in 23.7 s (29,383 cycles and 3.4 s for ``pair_mask``). Across its offsets the mask
+write at a pair's lookup changed pair 10's outcome exactly once in every channel: a write up to 47 cycles after
+the SWEEPS write that starts the update decided it, and one from 48 cycles on acted from the next update.
+Coverage of the patched RTL reached 99.0% of lines and 97.3% of branches, the new register cases included. The
+sign-off command's mutants caught 28 of 30 and 19 of 20 in control logic on the patched copy, as in the landing
+test of commit 05de44f. The three survivors lie in base logic and are among those of the top's own draws (run
+record Mutants at both levels): ``~rd_arm`` stuck at 1 in ``ch_fifo.sv``, the reference delay's fill count
+condition and the correlation bank's clock gate enable. A second draw (``--seed 2``) caught 27 of 30 and 17 of 20,
+its survivors also in base logic. No mutant of the new logic survived.
+
 Five worst paths
 ----------------
 
