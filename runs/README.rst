@@ -728,6 +728,18 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - 39,462
      - 4,889
 
+   * - Release 1.3 candidate: make signoff (exit status 1, the ECO's record check alone) (sign-off command)
+     - 05de44f
+     - dac_backend_pair_mask
+     - GDS
+     - +15.5
+     - 0
+     - +6.3
+     - n/r
+     - 0
+     - 39,462
+     - 4,889
+
 Records:
 
 - `Trial synthesis and the choice of NUM_ACC <trial-synthesis.rst>`_
@@ -746,3 +758,4 @@ Records:
 - `Outline recovery (release 1.2) <outline-recovery.rst>`_
 - `Release 1.2 <release-1.2.rst>`_
 - `Pair mask ECO (release 1.3) <eco-pair-mask.rst>`_
+- `Release 1.3 <release-1.3.rst>`_

@@ -10,36 +10,43 @@ ingress, the reference delay memories, the long-term learning engines, the packe
 
 The routed top level of release 1.2 (commit 7b14e8e), from its release run.
 
+![pair mask ECO on the routed top](runs/pictures/dac_backend_pair_mask.png)
+
+Release 1.3's top, with the cells that the pair mask ECO added in red, from the release run of commit 05de44f.
+
 ## Status
 
-Release 1.2 is commit 7b14e8e, and it is **signed off**. On a clean clone of that commit with an empty build
-folder, `make signoff` built both levels from the sources, gave SIGNOFF PASS at `dac_channel` and at
-`dac_backend`, ran every project check and every check's bad-input case, and ended with exit status 0.
-`signoff run signoff/LEVEL.toml --release` then gave SIGNOFF PASS at both levels. `signoff/pending` is empty.
-The first release run, of commit bd199eb, built the same layouts but ended with exit status 1, since the
-abstract-against-flat check read the partitions' dclk port wire into the pin arrival on the flat side and
-into the insertion in the view; the check was corrected to judge the arrival at the sinks (commit 14ea394)
-before this run (run record Release 1.2).
+Release 1.3 is release 1.2 with the pair mask (specification, section Pair mask (release
+1.3)), added as a functional ECO on release 1.2's routed top: each channel has four more top registers,
+PAIR_MASK0 to PAIR_MASK3, that hold single pairs out of the trim update's steps while the other pairs go on
+learning. Release 1.2's RTL, model, testbench and scripts stay as they are, so `make` still builds its databases;
+the ECO's changes to the RTL, the model and the testbench are patches in `eco/pair_mask/` that make applies to a
+copy under `build/`. The ECO is a scripted stage (`make eco-pair_mask`) on the routed database, signed off by its
+own configuration `signoff/dac_backend_pair_mask.toml`, which includes the top's locked limits unchanged and adds
+the ECO's targets as goals. The partitions do not change.
 
-Release 1.2 is release 1.1 on a smaller outline, derived again from release 1.1's routed cell area
-(specification, Outline after the hold recovery): the partition is 136.944 x 72.63 um and the top 589.68 x
-167.94 um (3.51:1), against 140.4 x 73.44 and 603.504 x 169.29 um before. The RTL, the testbench and the
-constraint budgets are those of release 1.1. The sample FIFO's crossing group now holds every register written
-with the entries and every register that they reach on the read side, so no path between cclk and dclk is timed
-with clock latency (run record Sample FIFO crossing group). A hold trim takes back the hold buffers that a path
-can spare, scan chains end at their scan outputs, and two power steps give the partition's spare setup slack to
-power, which keeps its power under release 1.1's. The integration notes give the settling time of `scan_en` at
-each level. The run records Outline recovery (release 1.2) and Release 1.2 in `runs/` give the figures before and
-after, the attempts that were dropped, the verdicts and what went unchecked.
+Release 1.3 is **not yet signed off**. Its release run of commit 05de44f, in a clean clone with an empty build
+folder, gave SIGNOFF PASS at `dac_channel` and at `dac_backend`, built the ECO, proved its routed netlist equal to
+the patched RTL and passed 30 checks of `dac_backend_pair_mask`, but failed that configuration's record check,
+because `runs/signoff.csv` held no row for it yet. `make signoff` ended with exit status 1, and `--release` was
+not run. The rows were recorded from the same layout in commit cec2c1b, and they equal that run's figures. The
+next step is a release run of a commit that holds them (run record Release 1.3). `signoff/pending` is empty.
 
-The level counts are inside their windows at both levels (partition 57.9%, top 52.0% and 3.51:1), power is
-under release 1.1's at both levels (16.576 against 16.584 mW, 157.32 against 157.60 mW, estimates), and no path
-between cclk and dclk is timed with clock latency. Figures that rest on the SRAMs' typical-only views (IR drop,
-power, and the timing and clock rows that touch an SRAM) are estimates. The integration notes' figures come from the
-release run of commit 7b14e8e.
+The ECO added 2,318 cells (target at most 2,726) and removed 115, moved no base cell and rerouted 3,372 nets
+(target at most 4,444). Its top keeps release 1.2's worst setup and hold (+15.5 ps at SS, +6.3 ps at FF), and
+the project's checks pass on it with the new chain lengths and sinks. It adds 0.46 mW at TT (157.78 against
+157.32 mW, estimates), which puts the top above release 1.1's 157.60 mW, and the step path's worst slack in the
+learning engine falls from 52.4 to 40.6 ps without new logic on it. The run record Pair mask ECO (release 1.3)
+gives the figures before and after, the worst paths, the picture and what failed on the way, and the design
+review's rows P1 to P11 the reading of the plan.
 
-Open, and listed in the run records Release 1.2 and Outline recovery (release 1.2): the partition's power lies
-only 0.008 mW under release 1.1's, less than the spread between layout runs; the top's `scan_en` reaches the
+Release 1.2 (commit 7b14e8e) is the frozen design under the ECO. It is release 1.1 on a smaller outline, derived
+again from release 1.1's routed cell area (specification, Outline after the hold recovery), and its release run
+and figures are in the run record Release 1.2.
+
+Open, and listed in the run records: the ECO's top lies 0.46 mW above release 1.2's and 0.18 mW above release
+1.1's power; from release 1.2 (run records Release 1.2 and Outline recovery (release 1.2)), the partition's power
+lies only 0.008 mW under release 1.1's, less than the spread between layout runs; the top's `scan_en` reaches the
 partitions through chains of repair buffers rather than a balanced tree, which sets its settling time
 (integration notes, Scan enable settling); the mean dclk arrival in the partition is 22 ps later than in
 release 1.1, with a lower latest insertion and less skew, and its cause is not traced; the abstract-against-flat
@@ -47,9 +54,10 @@ check's single-pin column can show a pin far more pessimistic than it is (142.6 
 where the worst flat path through the pin is within 1.3 ps of the view), since flat timing credits a pin only
 with the endpoints whose worst path passes it (run record Release 1.2); the FF library
 list loads two versions of the SIMPLE RVT library; flat timing's informational row of all setup paths reads
--7.0 ps at SS on a shift path that the functional mode times in one cycle; four mutants survive, judged by
-reading the RTL (run record Mutants at both levels); the top holds 2,258 hold buffers against release 1.1's
-1,752, a rise not traced (run record Outline recovery (release 1.2)); shift-mode power was not measured.
+-7.0 ps at SS on a shift path that the functional mode times in one cycle; four mutants survive at the base
+levels, judged by reading the RTL (run record Mutants at both levels), and the same three base-logic survivors
+come up in the ECO's draw; the top holds 2,289 hold buffers (2,258 in release 1.2, 1,752 in release 1.1), a rise
+from 1.1 not traced; shift-mode power was not measured.
 
 The RTL is frozen. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
@@ -63,6 +71,7 @@ check, and their dies lie outside the new goals.
 
 | release | commit | what it is |
 |---|---|---|
+| 1.3 | not yet released | release 1.2 with the pair mask ECO on its routed top. The release run of 05de44f failed only the ECO configuration's record check, whose rows were committed after it; run record Release 1.3 |
 | 1.2 | 7b14e8e | release 1.1 on an outline derived again from its recovered cell area; signed off: make signoff exit status 0 with SIGNOFF PASS at both levels, and --release passed at both levels. Its first release run, of bd199eb, made the same layouts but failed the abstract-against-flat check at the clock pins; run record Release 1.2 |
 | 1.1 | fe90c2e | release 1.0 with its hold and scan causes removed. SIGNOFF PASS at both levels, but not signed off: the level counts failed on the partition's utilization (55.97%, window 56 to 60%); run record Release 1.1 |
 | 1.0 | 5bb68c2 | the first signed-off release; run record Release 1.0 |
@@ -74,14 +83,15 @@ took 38 minutes on 15 cores, and in the two release runs of 1.2 50 and 91 minute
 design rule check alone took 44 minutes). Its sign-off steps must not share the machine with another sign-off run: in the
 release run of 1.0, and in the first attempt at the release run of 1.1 (the partition's `--release` run beside
 the top's sign-off step), the top's sign-off step was stopped by the out-of-memory killer on a 47 GB machine.
-Give `make signoff` the machine, or at least 20 GB to spare, and run the `--release` runs after it.
+Give `make signoff` the machine, or at least 20 GB to spare, and run the `--release` runs after it. With the ECO, the release run of 05de44f took 172 minutes, with a landing test beside it.
 
 ## Targets and results
 
-Every figure comes from the release run of commit 7b14e8e: the sign-off command (its run in `make signoff` and its
-`--release` run at both levels), or the project's own checks that `make signoff` ran (region table, flat timing,
-level counts, abstract against flat). The first release run, of commit bd199eb, gave the same figures. Release 1.1's figures are in the run record Release 1.1, and both releases side by side in the
-run record Outline recovery (release 1.2).
+The top's rows come from release 1.3's top, the ECO's, and the partition's rows, which the ECO does not touch,
+from the partition of the same run. Every figure comes from the release run of commit 05de44f: the sign-off
+command's runs in its `make signoff`, or the project's own checks that it ran on the ECO's top (region table,
+flat timing, level counts, abstract against flat). Release 1.2's top figures are in the run records Release 1.2
+and Pair mask ECO (release 1.3), and release 1.1's in the run record Release 1.1.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -89,22 +99,24 @@ run record Outline recovery (release 1.2).
 | ingress to DAC port latency | at most 10 cycles, equal in all channels | 9, spread 0 | bench, test=workload |
 | partition setup, SS with OCV | 0 ps or more | +24.7 ps | sign-off of dac_channel (slack) |
 | partition hold, SS and FF | 0 ps or more | +31.0 ps SS, +10.9 ps FF | sign-off of dac_channel (slack) |
-| top setup / hold | 0 ps or more | +15.5 / +6.2 ps (hold +25.1 ps at SS) | sign-off of dac_backend (slack) |
-| flat timing across the boundary | 0 ps or more | +90.7 ps setup, +36.0 ps hold (FF) | flat timing result |
+| top setup / hold | 0 ps or more | +15.5 / +6.3 ps (hold +25.1 ps at SS) | sign-off of dac_backend_pair_mask (slack) |
+| flat timing across the boundary | 0 ps or more | +83.0 ps setup, +29.3 ps hold (FF) | flat timing result on the ECO's top |
 | dclk insertion, skew (partition) | 350 ps, 80 ps | 279.6 ps, 17.5 ps at SS | region table |
-| cclk through the hierarchy | 595 ps, 100 ps | 449.8 ps, 77.3 ps over every sink with the SRAMs, at SS | region table |
-| cclk planned trunk | M6 trunk, one M7 drop a slice | built; slice drops 225 to 245 ps and centre 187 ps from the pin at SS | region table |
-| DAC port registers to the clock mean | 25 ps | 5.9 ps (dclk), 19.6 ps (cclk ports) | region table |
-| utilization | partition 58%, top 52% | 57.9%, 52.0% | level counts |
+| cclk through the hierarchy | 595 ps, 100 ps | 451.7 ps, 78.4 ps over every sink with the SRAMs, at SS | region table on the ECO's top |
+| cclk planned trunk | M6 trunk, one M7 drop a slice | built; slice drops 225 to 245 ps and centre 187 ps from the pin at SS, a tree that the ECO does not change | region table of release 1.2 |
+| DAC port registers to the clock mean | 25 ps | 5.9 ps (dclk), 19.2 ps (cclk ports) | region table on the ECO's top |
+| utilization | partition 58%, top 52% | 57.9%, 52.2% | level counts on the ECO's top |
 | outline | about 3.5:1; 9,800 to 10,100 and 97,500 to 100,500 um2 | 3.51:1; 9,946 and 99,031 um2 | level counts, sign-off goals |
-| SLVT share | at most 28% | 1.8% partition, 6.7% top, 2.8% over all levels | level counts |
+| SLVT share | at most 28% | 1.8% partition, 7.0% top, 2.9% over all levels | level counts on the ECO's top |
 | channels between partitions | at most 10 um | 8.2 um | level counts |
 | M7 reserved for the chip | a third | 33.4%, all 54 stripes open in the abstract | level counts, hand-off view reader |
 | static IR drop | 0.5% partition, 1.5% top | 0.39%, 1.15% (estimates) | sign-off power and IR |
-| mutants | 85% (26 of 30), control 70% | 30 of 30 and 19 of 20; 28 of 30 and 19 of 20 at the top | sign-off of each level (mutants) |
-| power at TT on the workload | none; not above release 1.1 | 16.576 mW partition (16.584 in 1.1), 157.32 mW top with partitions (157.60) (estimates) | sign-off power |
-| placed instances (planned size) | 38,000 partition, 39,000 top | 35,854 and 37,259 | sign-off of each level |
-| abstract against flat | 5 ps | arrival at the sinks within 2.0 ps at every clock pin; boundary groups' worst paths within 3.9 ps, but for 5.3 ps pessimistic on u_ch1's cclk input hold at SS | abstract-vs-flat |
+| mutants | 85% (26 of 30), control 70% | 30 of 30 and 19 of 20; 28 of 30 and 19 of 20 at the top and on the ECO's patched copy | sign-off of each configuration (mutants) |
+| power at TT on the workload | none | 16.576 mW partition (16.584 in 1.1), 157.78 mW top with partitions (157.32 in 1.2, 157.60 in 1.1) (estimates) | sign-off power |
+| placed instances (planned size) | 38,000 partition, 39,000 top | 35,854 and 39,462; the ECO's cells take the top past its planned size (37,259 in release 1.2), while the size check counts 21,942 synthesized cells, buffers aside, against its bar of 45,000 | sign-off of each level |
+| abstract against flat | 5 ps | every clock pin within the limit; boundary groups' worst paths within 3.8 ps at SS (the view pessimistic on cclk input hold) and 2.7 ps at FF, on the ECO's top | abstract-vs-flat on the ECO's top |
+| ECO cells added, moved | at most 2,726, none | 2,318, 0 (115 removed) | sign-off of dac_backend_pair_mask (frozen, goals) |
+| ECO nets rerouted | at most 4,444 | 3,372 | sign-off of dac_backend_pair_mask (frozen, goals) |
 
 The run records are in `runs/`, with a row in its table for every layout run that decided something.
 
