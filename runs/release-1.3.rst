@@ -33,7 +33,7 @@ ran beside it in another clone and passed, so the machine was not the release ru
    * - ``make signoff``, dac_backend
      - SIGNOFF PASS dac_backend: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    * - ``make signoff``, the ECO's layout, views, equivalence and frozen exceptions
-     - built; eqcheck proved the ECO's routed netlist equal to the patched RTL; ``make eco-except`` found the
+     - built; the equivalence check proved the ECO's routed netlist equal to the patched RTL; ``make eco-except`` found the
        configuration's exceptions equal to the 115 removed cells and 260 added sinks, and its case was refused.
        The ECO's DEF is byte for byte that of the working build's ECO run
    * - ``make signoff``, dac_backend_pair_mask
