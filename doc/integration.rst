@@ -506,6 +506,12 @@ between partitions 1 and 2.
 Open items
 ----------
 
+Release 1.3 (commit e5643bf) is signed off: its ``make signoff`` from a clean checkout ended with exit status 0,
+with SIGNOFF PASS at ``dac_channel``, ``dac_backend`` and ``dac_backend_pair_mask`` and every project check
+passing on both tops, and ``--release`` passed on the three configurations. Its top adds 0.46 mW to release
+1.2's (0.18 mW above release 1.1's), and the step path's worst slack in the learning engine falls from 52.4 to
+40.6 ps; both are listed as open in the run record Pair mask ECO (release 1.3).
+
 Release 1.2 (commit 7b14e8e) is signed off: its ``make signoff`` from a clean checkout ended with exit status 0,
 with SIGNOFF PASS at both levels and every project check passing, and the sign-off command's ``--release`` run
 passed at both levels. Release 1.1 was not signed off, since its partition's routed utilization (55.97%) lay

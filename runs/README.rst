@@ -739,6 +739,17 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - 0
      - 39,462
      - 4,889
+   * - Release 1.3: make signoff (exit status 0) and --release on the three configurations, all SIGNOFF PASS (sign-off command)
+     - e5643bf
+     - dac_backend_pair_mask
+     - GDS
+     - +15.5
+     - 0
+     - +6.3
+     - n/r
+     - 0
+     - 39,462
+     - 4,889
 
 Records:
 

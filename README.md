@@ -12,7 +12,8 @@ The routed top level of release 1.2 (commit 7b14e8e), from its release run.
 
 ![pair mask ECO on the routed top](runs/pictures/dac_backend_pair_mask.png)
 
-Release 1.3's top, with the cells that the pair mask ECO added in red, from the release run of commit 05de44f.
+Release 1.3's top, with the cells that the pair mask ECO added in red, from the release run of commit 05de44f; the
+release run of commit e5643bf built the same layout byte for byte.
 
 ## Status
 
@@ -25,12 +26,14 @@ copy under `build/`. The ECO is a scripted stage (`make eco-pair_mask`) on the r
 own configuration `signoff/dac_backend_pair_mask.toml`, which includes the top's locked limits unchanged and adds
 the ECO's targets as goals. The partitions do not change.
 
-Release 1.3 is **not yet signed off**. Its release run of commit 05de44f, in a clean clone with an empty build
-folder, gave SIGNOFF PASS at `dac_channel` and at `dac_backend`, built the ECO, proved its routed netlist equal to
-the patched RTL and passed 30 checks of `dac_backend_pair_mask`, but failed that configuration's record check,
-because `runs/signoff.csv` held no row for it yet. `make signoff` ended with exit status 1, and `--release` was
-not run. The rows were recorded from the same layout in commit cec2c1b, and they equal that run's figures. The
-next step is a release run of a commit that holds them (run record Release 1.3). `signoff/pending` is empty.
+Release 1.3 (commit e5643bf) is **signed off**. Its release run, in a clean clone with an empty build folder and
+the machine to itself, ended `make signoff` with exit status 0: SIGNOFF PASS at `dac_channel` (28 checks),
+`dac_backend` (30) and `dac_backend_pair_mask` (31), the ECO's routed netlist proved equal to the patched RTL, and
+every project check passing on the base top and on the ECO's, each once refusing its bad input. `signoff run
+--release` then passed on the three configurations, one after the other (run record Release 1.3). An earlier
+release run, of commit 05de44f, made the same layouts but failed the ECO configuration's record check for want of
+its rows, which were committed after it. `signoff/pending` is empty. The figures below come from the release
+run of e5643bf; the commits after it change only records and documents.
 
 The ECO added 2,318 cells (target at most 2,726) and removed 115, moved no base cell and rerouted 3,372 nets
 (target at most 4,444). Its top keeps release 1.2's worst setup and hold (+15.5 ps at SS, +6.3 ps at FF), and
@@ -71,7 +74,7 @@ check, and their dies lie outside the new goals.
 
 | release | commit | what it is |
 |---|---|---|
-| 1.3 | not yet released | release 1.2 with the pair mask ECO on its routed top. The release run of 05de44f failed only the ECO configuration's record check, whose rows were committed after it; run record Release 1.3 |
+| 1.3 | e5643bf | release 1.2 with the pair mask ECO on its routed top; signed off: make signoff exit status 0 with SIGNOFF PASS at dac_channel, dac_backend and dac_backend_pair_mask, and --release passed on all three. Its first release run, of 05de44f, made the same layouts but failed the ECO configuration's record check, whose rows were committed after it; run record Release 1.3 |
 | 1.2 | 7b14e8e | release 1.1 on an outline derived again from its recovered cell area; signed off: make signoff exit status 0 with SIGNOFF PASS at both levels, and --release passed at both levels. Its first release run, of bd199eb, made the same layouts but failed the abstract-against-flat check at the clock pins; run record Release 1.2 |
 | 1.1 | fe90c2e | release 1.0 with its hold and scan causes removed. SIGNOFF PASS at both levels, but not signed off: the level counts failed on the partition's utilization (55.97%, window 56 to 60%); run record Release 1.1 |
 | 1.0 | 5bb68c2 | the first signed-off release; run record Release 1.0 |
@@ -83,12 +86,13 @@ took 38 minutes on 15 cores, and in the two release runs of 1.2 50 and 91 minute
 design rule check alone took 44 minutes). Its sign-off steps must not share the machine with another sign-off run: in the
 release run of 1.0, and in the first attempt at the release run of 1.1 (the partition's `--release` run beside
 the top's sign-off step), the top's sign-off step was stopped by the out-of-memory killer on a 47 GB machine.
-Give `make signoff` the machine, or at least 20 GB to spare, and run the `--release` runs after it. With the ECO, the release run of 05de44f took 172 minutes, with a landing test beside it.
+Give `make signoff` the machine, or at least 20 GB to spare, and run the `--release` runs after it. With the ECO, the release run of 05de44f took 172 minutes with a landing test beside it, and that of e5643bf
+140 minutes alone, followed by 85 minutes of `--release` on the three configurations.
 
 ## Targets and results
 
 The top's rows come from release 1.3's top, the ECO's, and the partition's rows, which the ECO does not touch,
-from the partition of the same run. Every figure comes from the release run of commit 05de44f: the sign-off
+from the partition of the same run. Every figure comes from the release run of commit e5643bf, and equals that of the run of 05de44f: the sign-off
 command's runs in its `make signoff`, or the project's own checks that it ran on the ECO's top (region table,
 flat timing, level counts, abstract against flat). Release 1.2's top figures are in the run records Release 1.2
 and Pair mask ECO (release 1.3), and release 1.1's in the run record Release 1.1.
