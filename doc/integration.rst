@@ -9,48 +9,55 @@ gives what you need to place the block, feed it, route over it, clock it, bring 
 ports, word formats and registers are in the interface specification, and the reasons for the floorplan and
 the clocking are in the specification.
 
-Every figure comes from the release run of release 1.2 (commit 7b14e8e): its layouts, the sign-off command's
-runs of both levels and the project's checks in that run's ``make signoff``. Every power, IR drop and timing figure that
-includes the SRAMs rests on their typical-only views, and every figure taken through a timing view rather than
-the layout is an abstract's. Both kinds are marked as estimates.
+Every figure comes from the release run of release 1.4 (commit 266bcbc), on the top with the pair mask ECO,
+which is the top that is handed off (``build/handoff/dac_backend_pair_mask`` after ``make handoff``): its
+layouts, the sign-off command's runs of the three configurations and the project's checks in that run's ``make
+signoff``, unless a section names another run. Every power, IR drop and timing figure that includes the SRAMs
+rests on their typical-only views, and every figure taken through a timing view rather than the layout is an
+abstract's. Both kinds are marked as estimates.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is release 1.2 with the pair mask ECO (specification, section Pair mask (release 1.3)), made on the
-routed top. Its top takes the place of release 1.2's in the hand-off (``build/handoff/dac_backend_pair_mask``
-after ``make handoff``). The outline, pins, ports, partitions, SRAMs, power grid and clock tree are release 1.2's,
-and no base cell has moved, so the figures of these notes hold for it but for those below. The ECO adds 2,318
-cells, mostly beside the packet unit at the centre of the north band, and removes 115. Its figures come from the
-ECO's sign-off run (run record Pair mask ECO (release 1.3)).
+Release 1.4 rebuilds both levels from the frozen RTL with spare cell clusters and a planned scan enable tree,
+and applies the pair mask ECO again to the rebuilt top, with clock gates for its mask registers (specification,
+sections Spare cells, Scan enable distribution (release 1.4) and Release 1.4). The outline, pins, ports,
+partition placement, SRAM placement, power grid and bump array are unchanged. Its top with the ECO is SIGNOFF
+OPEN on one goal of the release, its power at TT (157.46 mW against 157.32 mW), and is not signed off; its
+partition and base top are signed off (run record Release 1.4). For the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2
      - Release 1.3
-   * - top registers of each channel
-     - 0 to 6
-     - 0 to 10, PAIR_MASK0 to PAIR_MASK3 added (interface specification, Top registers)
+     - Release 1.4
    * - power at TT on the workload, with partitions (estimate)
-     - 157.32 mW
      - 157.78 mW
+     - 157.46 mW
    * - setup and hold at the top, SS and FF
-     - +15.5 ps, +6.2 ps
      - +15.5 ps, +6.3 ps
+     - +37.5 ps, +6.1 ps
    * - ``scan_in[20]``, ``scan_in[21]`` chain length
-     - 2,548 and 2,548 registers
-     - 2,659 and 2,697 registers, each shifting inverted
+     - 2,659 and 2,697 registers
+     - 2,623 and 2,733 registers, each shifting inverted
    * - scan enable settling at SS, the top's own pins, all pins
-     - 847.0 ps, 1,286.3 ps
      - 853.1 ps, 1,295.0 ps
+     - 122.3 ps, 410.5 ps
+   * - cclk insertion and skew over every sink, SS
+     - 451.7 ps, 78.4 ps
+     - 472.0 ps, 81.1 ps
+   * - spare cells
+     - none
+     - 29 clusters (377 cells) at the top and 28 (364 cells) in each partition, outputs open, inputs tied low
    * - utilization (level counts)
-     - 52.0%
+     - 52.2%
      - 52.2%
 
-The timing views of the top are written again from the ECO's layout, and the scan flush and every other project
-check were run on it (``make checks-pair_mask``).
+The spare cells are for a later fix in metal alone: each cluster holds gates, buffers, inverters and scan
+flops, placed near the unit that a fix could touch, with every input tied low through a tie cell and every
+output open (specification, section Spare cells). They are kept ``dont_touch`` and count in utilization. The
+chip's LVS sees them as cells with open outputs.
 
 Outline and placement
 ---------------------
@@ -113,7 +120,8 @@ partition's scan ports stand above the partition's own.
      - see Power
 
 The block has 4,583 signal pins, 551 inputs and 4,032 outputs. The positions above are read from the
-abstract of release 1.2.
+abstract of release 1.2; release 1.4's abstract has the same pins on the same layer and edges (``make
+handoff-views`` in its release run).
 
 Routing over the block
 ----------------------
@@ -181,10 +189,9 @@ given in the coordinates of each level.
      - Worst place
    * - partition, from its M6 pins
      - 0.5%
-     - 0.39%
-     - 0.33%
-     - VDD: input buffers at the east end of the south edge, (134.8, 7.3) um; VSS: cclk leaf buffers along
-       the row at y = 57.2 um, (29.9, 57.2) and (7.8, 57.2) um
+     - 0.42%
+     - 0.40%
+     - the cclk root buffer ``clkbuf_0_cclk``, at (60.3, 57.5) um for VDD and (60.3, 57.2) um for VSS
    * - top, from the bumps
      - 1.5%
      - 1.06%
@@ -203,12 +210,12 @@ command's, at TT and 1.0 GHz on the same workload, with each partition counted a
      - Top with four partitions
    * - functional (estimates)
      - TT, 1.0 GHz, the testbench's workload
-     - 16.58 mW
-     - 157.32 mW
-   * - scan shift
+     - 16.57 mW
+     - 157.46 mW
+   * - scan shift (estimates)
      - 100 MHz on every clock, every flop shifting
-     - not measured
-     - not measured
+     - 4.36 mW
+     - 31.72 mW
 
 The SRAMs count about 35 mW for the four 256x64 and about 43 mW for the eight 64x64 (specification, Power
 grid and IR drop).
@@ -256,27 +263,29 @@ transition, which is what a tree builder at the chip reads. They carry no on-chi
      - Clock tree path, top's view (estimate)
    * - ``cclk``
      - SS
-     - 445.7 ps
-     - 40.1 ps
-     - 312.3 to 402.6 ps
+     - 472.0 ps
+     - 81.1 ps
+     - 331.4 to 420.3 ps
    * - ``cclk``
      - FF
-     - 282.1 ps
-     - 36.2 ps
-     - 171.5 to 226.6 ps
+     - 297.3 ps
+     - 55.8 ps
+     - 188.8 to 245.1 ps
    * - ``dclkN``
      - SS
-     - 279.6 ps
-     - 17.5 ps
-     - 214.7 to 247.2 ps
+     - 255.8 ps
+     - 21.1 ps
+     - 200.7 to 233.7 ps
    * - ``dclkN``
      - FF
-     - 160.3 ps
-     - 16.3 ps
-     - 124.5 to 147.0 ps
+     - 140.9 ps
+     - 15.7 ps
+     - 111.1 to 132.0 ps
 
-These figures come from the release run of commit 7b14e8e: the flat timing result for cclk, the region table
-for dclk (whose dclk rows time the partition from its pin) and ``make handoff-views`` for the views. The specification's limits are 595 ps of insertion and 100 ps of skew for cclk over every
+These figures come from the release run of commit 266bcbc: the flat timing result on the ECO's top for cclk, the
+region table for dclk (whose dclk rows time the partition from its pin) and ``make handoff-views`` for the views
+of the ECO's top. The latest cclk sinks are the pair mask's registers behind their 16 clock gates in the packet unit
+(region table); the base top, without them, reaches 424.9 ps with 41.0 ps of skew at SS. The specification's limits are 595 ps of insertion and 100 ps of skew for cclk over every
 sink, and 350 ps and 80 ps for each dclk inside its partition. cclk runs on an M6 trunk along the north band
 with one drop into each slice, and each partition's write side lands among the top's own registers at both
 corners.
@@ -343,10 +352,9 @@ uncertainty is not added. The check fails if any scan enable pin is not reached 
 release 1.4 also if the four partitions' ``scan_en`` pins are reached more than 100 ps apart or any scan
 enable pin of the flat design later than 600 ps at SS.
 
-The table below is release 1.3's, whose ``scan_en`` reached the partitions through chains of repair buffers.
-Release 1.4 builds a planned tree instead (specification, section Scan enable distribution (release 1.4)). In
-its development build of commit 9b42285 the latest arrival is 375.4 ps and the settling time 403.7 ps at SS
-(run record Release 1.4), and its release figures will replace this table.
+Release 1.4 builds a planned tree from the ``scan_en`` pin (specification, section Scan enable distribution
+(release 1.4)): one branch of two levels of LVT buffers to the four partitions' pins and a tree of up to five
+levels over the top's own pins, each partition with its own tree of four levels behind its pin.
 
 Change ``scan_en`` at least the settling time below before the first shift edge (after it rises) or the
 first capture edge (after it falls) at the clock pins. The settling time is the arrival at the SE pin
@@ -363,55 +371,59 @@ The latest arrival alone, counted from the ``scan_en`` pin, is given beside it.
      - Settling time, SS
      - Settling time, FF
    * - the top's own registers and clock gates
-     - 5,104
-     - 1,148.9 ps
-     - 561.6 ps
-     - 847.0 ps
-     - 365.3 ps
+     - 5,380
+     - 371.6 ps
+     - 239.1 ps
+     - 122.3 ps
+     - 69.0 ps
    * - inside ``u_ch0``
      - 7,694
-     - 968.5 ps
-     - 501.5 ps
-     - 929.8 ps
-     - 449.3 ps
+     - 378.1 ps
+     - 245.3 ps
+     - 406.8 ps
+     - 249.6 ps
    * - inside ``u_ch1``
      - 7,694
-     - 784.7 ps
-     - 423.4 ps
-     - 746.0 ps
-     - 371.2 ps
+     - 379.0 ps
+     - 246.1 ps
+     - 407.6 ps
+     - 250.4 ps
    * - inside ``u_ch2``
      - 7,694
-     - 1,323.2 ps
-     - 679.0 ps
-     - 1,284.5 ps
-     - 624.8 ps
+     - 382.2 ps
+     - 249.0 ps
+     - 410.5 ps
+     - 253.3 ps
    * - inside ``u_ch3``
      - 7,694
-     - 1,324.9 ps
-     - 680.4 ps
-     - 1,286.3 ps
-     - 626.6 ps
+     - 380.8 ps
+     - 247.7 ps
+     - 409.3 ps
+     - 251.9 ps
    * - ``dac_channel`` alone, from its own ``scan_en`` pin
      - 7,694
-     - 369.5 ps
-     - 207.0 ps
-     - 332.5 ps
-     - 159.0 ps
+     - 221.4 ps
+     - 137.5 ps
+     - 255.2 ps
+     - 144.9 ps
 
-For the block, allow 1.29 ns at SS and 0.63 ns at FF, both set inside ``u_ch3`` (a trim code register at SS,
-a correlation accumulator at FF).
-Most of that time is spent at the top, where ``scan_en`` passes 14 to 25 buffers in series on its way to
-a partition or a register of the north band, so the partitions differ by up to 540 ps at SS. The shift constraints give the ``scan_en``
-pin 40% of the 10 ns shift period, which leaves 6 ns for these paths.
+For the block, allow 0.41 ns at SS and 0.25 ns at FF, both set inside ``u_ch2`` by a trim code register. The
+partitions' ``scan_en`` pins are reached within 3.7 ps of each other at SS (limit 100 ps), and the latest scan
+enable pin at 382.2 ps (limit 600 ps). The latest pin of the top's own is a pair mask register, which the ECO
+joined to a leaf of the kept tree. The shift constraints give the ``scan_en`` pin 40% of the 10 ns shift
+period, which leaves 6 ns for these paths. Release 1.3's ``scan_en`` passed 14 to 25 repair buffers in series
+and needed 1.30 ns at SS.
 
-Keep ``scan_en`` stable for at least 252 ps at SS and 174 ps at FF after the last edge at the clock pins
-before it changes. Its earliest arrival at the top's own registers (165.5 ps at SS, 84.9 ps at FF) comes
+Keep ``scan_en`` stable for at least 252 ps at SS and 156 ps at FF after the last edge at the clock pins
+before it changes. Its earliest arrival at the top's own registers (191.3 ps at SS, 117.5 ps at FF) comes
 before their clock, while inside the partitions it arrives after their clock at both corners.
 
-These figures come from the release 1.2 layouts, read as their sign-off netlists and extracted parasitics,
-and were measured by ``make scan-en-arrival`` in the ``make signoff`` of the release run of commit 7b14e8e.
-Per pin figures are in ``build/checks/scan_en/LEVEL_CORNER/pins.tsv``.
+These figures come from the release 1.4 layouts with the ECO, read as their sign-off netlists and extracted
+parasitics, and were measured by ``make scan-en-arrival`` on the ECO's top in the ``make signoff`` of the
+release run of commit 266bcbc. On the base top the figures differ by at most 3 ps inside the partitions, and its
+own pins settle in 116.6 ps at SS.
+Per pin figures are in ``build/checks/pair_mask/scan_en/LEVEL_CORNER/pins.tsv`` (the base top's in
+``build/checks/scan_en/``).
 
 Shift mode power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,7 +432,7 @@ In the shift mode every scan register loads its scan input and every clock gate 
 clock tree and every register switch at the 100 MHz shift clock. ``make shift-power`` measures that mode
 on the flat routed netlists of the top and its four partitions. The simulator holds ``scan_en`` at 1,
 drives every clock pin with a 10 ns period and shifts alternating ones and zeros into all 22 chains. Once
-the longest chain (2,548 registers) is full, every scan register output changes in every cycle, which is the
+the longest chain (2,733 registers on the ECO's top) is full, every scan register output changes in every cycle, which is the
 most that any shift pattern can give. The activity of the next 200 cycles is written as SAIF and read into
 the layout tool at TT, with the extracted parasitics of each level's sign-off run and the top's shift
 constraints, and it annotates every pin of the design.
@@ -429,38 +441,45 @@ constraints, and it annotates every pin of the design.
    :header-rows: 1
 
    * - Scan shift power at TT, 100 MHz (estimates)
+     - Release 1.4 top (pair mask ECO)
+     - Release 1.4 base top
      - Release 1.3 top (pair mask ECO)
-     - Release 1.2 top
    * - total, top with four partitions
+     - 31.72 mW
+     - 31.45 mW
      - 31.75 mW
-     - 31.43 mW
    * - clock network
+     - 2.14 mW
+     - 2.12 mW
      - 2.11 mW
-     - 2.10 mW
    * - registers
+     - 10.98 mW
+     - 10.88 mW
      - 10.97 mW
-     - 10.87 mW
    * - combinational logic
+     - 9.23 mW
+     - 9.09 mW
      - 9.30 mW
-     - 9.10 mW
    * - SRAMs
+     - 9.36 mW
      - 9.36 mW
      - 9.36 mW
    * - one partition's share
      - 4.36 mW
      - 4.36 mW
+     - 4.36 mW
 
 The SRAMs count their Liberty power at one access in 10 ns, and each 256x64 adds 0.6 mW, which is the
 specification's 6 mW for one access a nanosecond scaled to the shift clock. The shift power is about a fifth
-of the functional power (157.78 mW for the release 1.3 top), so the functional mode still sets the drop of
+of the functional power (157.46 mW for the release 1.4 top), so the functional mode still sets the drop of
 the grid.
 
 The drop is solved in OpenROAD, which is what the sign-off command's IR check runs. Each partition is fed at
 its M6 pins and the top at the 400 feed points of each rail that its sign-off configuration lists, each
 partition counts at its own share in the top, the supply is 0.7 V, and the wires and vias take the kit's
 resistances (M8 and M9 take the sheet resistance of M7, which the kit's RC file names last). Given the
-sign-off run's functional powers, these sessions give its drops exactly (0.39% and 0.33% in the partition,
-1.06% and 1.15% in the top). The layout tool's own grid solver gave 0.48% for the partition's VDD on the
+sign-off run's functional powers, these sessions gave its drops exactly (0.39% and 0.33% in release 1.3's
+partition, 1.06% and 1.15% in its top). The layout tool's own grid solver gave 0.48% for the partition's VDD on the
 same powers, so it is not used for this step.
 
 .. list-table::
@@ -473,16 +492,17 @@ same powers, so it is not used for this step.
      - Worst place
    * - partition, from its M6 pins
      - 0.5%
-     - 0.04% (0.27 mV)
-     - 0.04% (0.28 mV)
-     - VDD near (30.0, 57.5) um and VSS at a cclk leaf buffer at (29.9, 57.2) um, in all four partitions
+     - 0.05% (0.34 mV)
+     - 0.05% (0.33 mV)
+     - VDD at the cclk root buffer at (60.3, 57.5) um and VSS at (60.2, 57.2) um beside it, in all four
+       partitions
    * - top, from the bumps to the partitions' pins
      - 1.5%
      - 0.24% (1.70 mV)
      - 0.25% (1.76 mV)
      - VDD: pins of ``u_ch1`` at (222.3, 40.9) um; VSS: pins of ``u_ch3`` at (512.6, 40.5) um
 
-The two tops give the same drops to 0.01 mV. Every figure here rests on the SRAMs' typical-only views, and
+The release 1.4 base top and ECO top, and release 1.3's, give the same drops at the top to 0.01 mV. Every figure here rests on the SRAMs' typical-only views, and
 the top's drop on each partition's abstract, fed at its pins, so all of them are estimates. The method
 differs from the sign-off command's in three points. The activity comes from this shift and not from the
 testbench's workload. The partition's share is taken from the flat netlist, where the sign-off command runs
@@ -490,10 +510,12 @@ the partition alone from its own ports. The simulator's SAIF counts its duration
 from the start of the dump, so the script writes the length of the window in its place. Current density
 and the fast corner were not checked.
 
-These figures come from ``make shift-power`` on the release 1.3 layouts in the build of commit e5643bf:
-the partition and the release 1.2 top from their sign-off runs, and the ECO's top from its own sign-off run
-(``build/signoff/dac_backend_pair_mask``), with the results in ``build/checks/shift_power/``. ``make checks``
-runs the check on the release 1.2 top and ``make checks-pair_mask`` on the ECO's. It fails when its
+These figures come from ``make shift-power`` in the ``make signoff`` of the release run of commit 266bcbc: the
+partition and the base top from their sign-off runs, and the ECO's top from its own sign-off run
+(``build/signoff/dac_backend_pair_mask``), with the results in ``build/checks/shift_power/`` and
+``build/checks/pair_mask/shift_power/``. Release 1.3's column comes from the same check on its layouts in the
+build of commit e5643bf. ``make checks`` runs the check on the base top and ``make checks-pair_mask`` on the
+ECO's. It fails when its
 simulation, power or IR step fails or when a rail exceeds its share, and ``make shift-power-case`` has it
 refuse a shift with ``scan_en`` held at 0.
 
@@ -503,8 +525,9 @@ Hand-off views
 ``make handoff`` builds both levels to GDS if needed and collects their views in ``build/handoff/LEVEL/``.
 To rebuild and sign off a release, check out its commit (the README lists each release by version and commit)
 into a clean folder with an empty build folder and run ``make signoff``. Run alone, it was seen to peak at about
-19 GB of used memory. It took 38 minutes on 15 cores for release 1.1, and 91 minutes on 15 cores in the release
-run of 1.2, of which the design rule check of the top took 44 minutes. Give it the machine: a second sign-off
+19 GB of used memory. It took 38 minutes on 15 cores for release 1.1, 91 minutes in the release run of 1.2, of
+which the design rule check of the top took 44 minutes, and 144 minutes in the release run of 1.4, with the
+ECO's layout, sign-off and project checks. Give it the machine: a second sign-off
 run beside it had the top's sign-off step stopped by the out-of-memory killer on a 47 GB machine, in the release
 runs of 1.0 and 1.1 alike.
 
@@ -542,8 +565,8 @@ what it read: the abstract's pin count, directions, layers and edges against the
 port tables, its supply pins and obstructions, the reserved M7 stripes, each view's pins, clock pins and
 arcs and the clock tree paths, and each mode's clocks and case analysis. It also checks that the fast view's
 clock-to-output delays lie below the slow view's. It reads ``build/handoff/`` once ``make handoff`` has filled
-it, and each level's views and constraints before that. The table gives what it read from the views of both
-levels in the release run of commit 7b14e8e.
+it, and each level's views and constraints before that. The table gives what it read from the views of the
+partition and of the ECO's top in the release run of commit 266bcbc.
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +579,7 @@ levels in the release run of commit 7b14e8e.
      - 589.68 x 167.94 um, 4,583 pins on M5, 499 north and 4,084 south, as the port tables
    * - abstract: supplies and obstructions
      - VDD and VSS on M6, M1 to M6 closed over the whole partition, M7 free
-     - VDD (79 straps) and VSS (80 straps) on M9, M1 to M6 closed over the core, M7 obstructed over 12.4% of
+     - VDD (79 straps) and VSS (80 straps) on M9, M1 to M6 closed over the core, M7 obstructed over 13.1% of
        the core, every reserved stripe left open
    * - timing views: pins, clock pins, arcs
      - 1,303 pins, clock pins ``cclk`` and ``dclk``, setup and hold at 257 inputs, clock-to-output at all
@@ -567,11 +590,11 @@ levels in the release run of commit 7b14e8e.
        no check
    * - timing views: clock tree paths at a 20 ps transition, SS and FF, without on-chip variation
        (estimates)
-     - ``cclk`` 123.4 to 144.4 ps and 70.5 to 86.2 ps, ``dclk`` 213.7 to 246.2 ps and 123.7 to 146.2 ps
-     - ``cclk`` 312.3 to 402.6 ps and 171.5 to 226.6 ps, ``dclkN`` 214.7 to 247.2 ps and 124.5 to 147.0 ps
+     - ``cclk`` 120.1 to 144.9 ps and 68.9 to 86.5 ps, ``dclk`` 200.2 to 233.1 ps and 110.7 to 131.6 ps
+     - ``cclk`` 331.4 to 420.3 ps and 188.8 to 245.1 ps, ``dclkN`` 200.7 to 233.7 ps and 111.1 to 132.0 ps
    * - fast view against the slow one
-     - clock-to-output at most 56% of the slow view's
-     - clock-to-output at most 71% of the slow view's
+     - clock-to-output at most 52% of the slow view's
+     - clock-to-output at most 68% of the slow view's
    * - constraints
      - cclk and dclk at 1,000 ps (functional, ``scan_en`` = 0) and 10,000 ps (shift, ``scan_en`` = 1)
      - cclk and ``dclk0`` to ``dclk3`` at 1,000 ps (functional, ``scan_en`` = 0) and 10,000 ps (shift,
@@ -579,16 +602,15 @@ levels in the release run of commit 7b14e8e.
 
 The partition's timing view was also timed against its layout, by timing the top's boundary paths once
 through the view and once flat (run record Abstract against flat timing of the partition's boundary). In the
-release run of commit 7b14e8e (``make abstract-vs-flat``), the worst path of every boundary group and partition
-agrees within 3.9 ps at SS and 2.7 ps at FF, except for the hold of ``u_ch1``'s cclk inputs at SS, where the
-view is 5.3 ps pessimistic. At single pins the view is at most 2.8 ps optimistic at SS and 2.4 ps at FF. It is
-up to 17.7 ps pessimistic at SS and 9.3 ps at FF (hold of ``smp_ref[15]``). The check's table also shows
-142.6 ps and 59.8 ps at the setup of ``u_ch3/cmd_data[28]`` and ``[31]`` at SS, but the worst flat path
-through those pins (159.6 and 239.4 ps of slack) lies within 1.3 and 3.0 ps of the view: the flat reading
-credits a pin only with the endpoints whose worst path passes it, and the worst path at the register that
-both reach comes through ``cmd_data[24]``. At each clock pin, pin and insertion together, the view
-agrees with flat timing within 2.0 ps at SS and 1.9 ps at FF. Its clock tree paths carry no on-chip
-variation, so use the flat insertion above when you budget the chip's clock.
+release run of commit 266bcbc (``make abstract-vs-flat`` on the ECO's top), the worst path of every boundary
+group and partition agrees within 2.6 ps at SS and 1.7 ps at FF, except for the hold of the cclk inputs at SS,
+where the view is 7.8 to 10.3 ps pessimistic in the four partitions. At single pins the view is at most 2.3 ps
+optimistic at both corners. It is up to 19.0 ps pessimistic on cclk input hold at SS (``u_ch2/smp_ref[71]``),
+and the check's table shows 78.7 ps at the setup of ``u_ch3/cmd_data[31]`` at SS: the flat reading credits a
+pin only with the endpoints whose worst path passes it, so a pin whose register is reached first through another
+pin can show far more pessimism than it has (run record Release 1.2). At each clock pin, pin and insertion
+together, the view agrees with flat timing within 1.2 ps at SS and 0.7 ps at FF. Its clock tree paths carry no
+on-chip variation, so use the flat insertion above when you budget the chip's clock.
 
 The top's abstract leaves all 54 reserved M7 stripes open. The stripe between x = 295.424 and 299.072 um lies
 0.088 um east of its place in the pattern, clear of a supply strap that the power grid adds in the channel
@@ -597,21 +619,21 @@ between partitions 1 and 2.
 Open items
 ----------
 
-Release 1.3 (commit e5643bf) is signed off: its ``make signoff`` from a clean checkout ended with exit status 0,
-with SIGNOFF PASS at ``dac_channel``, ``dac_backend`` and ``dac_backend_pair_mask`` and every project check
-passing on both tops, and ``--release`` passed on the three configurations. Its top adds 0.46 mW to release
-1.2's (0.18 mW above release 1.1's), and the step path's worst slack in the learning engine falls from 52.4 to
-40.6 ps; both are listed as open in the run record Pair mask ECO (release 1.3).
+Release 1.4 (commit 266bcbc): its ``make signoff`` from a clean checkout ended with exit status 0, with SIGNOFF
+PASS at ``dac_channel`` and ``dac_backend``, every project check passing on both tops, and SIGNOFF OPEN at
+``dac_backend_pair_mask``, the top that is handed off, on one goal of the release: its power at TT is 157.46 mW
+against 157.32 mW (estimates), after three attempts (run record Release 1.4, Power). ``--release`` passed at the partition and the base top and failed at the ECO's configuration on the same goal. The ECO's top
+is therefore not signed off, and release 1.3 (commit e5643bf) stays the signed-off release of the top with the
+pair mask.
 
-Release 1.2 (commit 7b14e8e) is signed off: its ``make signoff`` from a clean checkout ended with exit status 0,
-with SIGNOFF PASS at both levels and every project check passing, and the sign-off command's ``--release`` run
-passed at both levels. Release 1.1 was not signed off, since its partition's routed utilization (55.97%) lay
-under the level counts' window of 56 to 60%; the outline of release 1.2 is sized to give that area back
-(specification, Outline after the hold recovery).
+The figures that rest on the SRAMs' typical-only views are estimates. The ECO's new scan flops join kept leaves
+of the scan enable tree without a bound on their load (design review, row Q4); on this top the latest scan
+enable pin is a pair mask register at 371.6 ps, inside the targets. The spares have not yet served a metal-only
+fix. The partition's power lies within the spread between layout runs of release 1.1's. The mean dclk arrival
+of release 1.2 and 1.3 was traced in the run record Release 1.4 (trace c): expected from a tree built for balance,
+not a fault; in release 1.4 the partition's dclk reaches its latest register at 255.8 ps at SS.
 
-The figures that rest on the SRAMs' typical-only views are estimates, and shift-mode power was not measured.
-The partition's power is 0.008 mW under release 1.1's, less than the spread between layout runs. The top's
-``scan_en`` reaches the partitions through chains of 14 to 25 repair buffers rather than a built tree, which
-sets the settling times above. The mean dclk arrival at each partition's registers is 22 ps later at SS than
-in release 1.1 (249.7 against 227.1 ps from the pin), with a lower latest insertion (279.6 against 291.4 ps)
-and less skew, inside the 350 ps limit; the cause of the later mean is not traced.
+Release 1.3 (commit e5643bf) and release 1.2 (commit 7b14e8e) are signed off: each ``make signoff`` from a clean
+checkout ended with exit status 0, with SIGNOFF PASS at every configuration and every project check passing, and
+``--release`` passed on each configuration. Release 1.1 was not signed off, since its partition's routed
+utilization (55.97%) lay under the level counts' window of 56 to 60%.
