@@ -1250,7 +1250,7 @@ rounded to whole clusters.
 
 Over the whole block that is 1,833 spare cells, 201.4 um2. The clusters of each level are shared out over its units
 in proportion to each unit's placed cells at global placement, by largest remainder. The figures below come from
-the layout build of commit 9b42285.
+the layout build of commit 9b42285, whose layouts the release run of commit 266bcbc built again byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -1739,3 +1739,6 @@ move. The goals below are the release's own. Where the sign-off command gives th
 
 The top's power goal makes the rebuild pay for the ECO's 0.46 mW. A goal that three different, well-founded
 attempts miss stays in ``signoff/pending`` with its best figure and cause, and the release goes on.
+
+In the release run of commit 266bcbc every goal is met but one: the ECO's top takes 157.46 mW, which stands in
+``signoff/pending``, so ``dac_backend_pair_mask`` is SIGNOFF OPEN (run record Release 1.4).

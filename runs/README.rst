@@ -783,6 +783,39 @@ Placement rows have ideal clocks. The commit is the one whose files the run used
      - 0
      - n/r
      - 4,826
+   * - Release 1.4: make signoff (exit status 0), partition SIGNOFF PASS, 16.570 mW; --release SIGNOFF PASS (sign-off command)
+     - 266bcbc
+     - dac_channel
+     - GDS
+     - +24.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 36,209
+     - 5,521
+   * - Release 1.4: make signoff (exit status 0), base top SIGNOFF PASS, 157.37 mW; --release SIGNOFF PASS, 1,280 hold buffers (sign-off command)
+     - 266bcbc
+     - dac_backend
+     - GDS
+     - +37.5
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 36,351
+     - 4,595
+   * - Release 1.4: make signoff (exit status 0), the ECO's top SIGNOFF OPEN on the power goal, 157.46 mW; --release SIGNOFF FAIL on that goal alone (sign-off command)
+     - 266bcbc
+     - dac_backend_pair_mask
+     - GDS
+     - +37.5
+     - 0
+     - +6.1
+     - n/r
+     - 0
+     - 38,177
+     - 4,826
 
 Records:
 

@@ -6,70 +6,80 @@ quad-switching controls for 31 thermometer and 7 binary cells, and learns each s
 observation receiver. Each channel is one hardened partition, `dac_channel`, placed four times. The top holds the
 ingress, the reference delay memories, the long-term learning engines, the packet lanes and the cclk trunk.
 
-![routed top level](runs/pictures/dac_backend_routed.png)
+![routed top level](runs/pictures/dac_backend_routed_1.4.png)
 
-The routed top level of release 1.2 (commit 7b14e8e), from its release run.
+Release 1.4's routed top level (commit 266bcbc), from its release run.
 
-![pair mask ECO on the routed top](runs/pictures/dac_backend_pair_mask.png)
+![pair mask ECO on the routed top](runs/pictures/dac_backend_pair_mask_1.4.png)
 
-Release 1.3's top, with the cells that the pair mask ECO added in red, from the release run of commit 05de44f; the
-release run of commit e5643bf built the same layout byte for byte.
+Release 1.4's top with the cells that the pair mask ECO added in red, from the same run. The spare cell
+clusters of both levels are drawn in `runs/pictures/dac_channel_spares.png` and
+`runs/pictures/dac_backend_spares.png`.
 
 ## Status
 
-Release 1.3 is release 1.2 with the pair mask (specification, section Pair mask (release
-1.3)), added as a functional ECO on release 1.2's routed top: each channel has four more top registers,
-PAIR_MASK0 to PAIR_MASK3, that hold single pairs out of the trim update's steps while the other pairs go on
-learning. Release 1.2's RTL, model, testbench and scripts stay as they are, so `make` still builds its databases;
-the ECO's changes to the RTL, the model and the testbench are patches in `eco/pair_mask/` that make applies to a
-copy under `build/`. The ECO is a scripted stage (`make eco-pair_mask`) on the routed database, signed off by its
-own configuration `signoff/dac_backend_pair_mask.toml`, which includes the top's locked limits unchanged and adds
-the ECO's targets as goals. The partitions do not change.
+Release 1.4 (commit 266bcbc) rebuilds both levels from release 1.3's frozen RTL, model, vectors and testbench
+(specification, section Release 1.4; run record Release 1.4). Each level carries spare cell clusters, about 1%
+of its cells, and a scan enable tree that is built once and kept from repair; the hold repair no longer pads
+endpoints that already meet its margin, and every step reads one FF library list. The pair mask ECO is applied
+to the rebuilt routed top by the same scripts, in a patch revision that gives the mask registers clock gates
+(design review, row P12). The shift-mode power check joins the project's checks.
 
-Release 1.3 (commit e5643bf) is **signed off**. Its release run, in a clean clone with an empty build folder and
-the machine to itself, ended `make signoff` with exit status 0: SIGNOFF PASS at `dac_channel` (28 checks),
-`dac_backend` (30) and `dac_backend_pair_mask` (31), the ECO's routed netlist proved equal to the patched RTL, and
-every project check passing on the base top and on the ECO's, each once refusing its bad input. `signoff run
---release` then passed on the three configurations, one after the other (run record Release 1.3). An earlier
-release run, of commit 05de44f, made the same layouts but failed the ECO configuration's record check for want of
-its rows, which were committed after it. `signoff/pending` is empty. The figures below come from the release
-run of e5643bf; the commits after it change only records and documents.
+Its release run, in a clean clone with an empty build folder and the machine to itself, ended `make signoff`
+with exit status 0:
 
-The ECO added 2,318 cells (target at most 2,726) and removed 115, moved no base cell and rerouted 3,372 nets
-(target at most 4,444). Its top keeps release 1.2's worst setup and hold (+15.5 ps at SS, +6.3 ps at FF), and
-the project's checks pass on it with the new chain lengths and sinks. It adds 0.46 mW at TT (157.78 against
-157.32 mW, estimates), which puts the top above release 1.1's 157.60 mW, and the step path's worst slack in the
-learning engine falls from 52.4 to 40.6 ps without new logic on it. The run record Pair mask ECO (release 1.3)
-gives the figures before and after, the worst paths, the picture and what failed on the way, and the design
-review's rows P1 to P11 the reading of the plan.
+- SIGNOFF PASS at `dac_channel` (28 checks) and at `dac_backend` (30).
+- SIGNOFF OPEN at `dac_backend_pair_mask`: 30 checks passed and one is open, the release's power goal for the
+  ECO's top, 157.46 mW against 157.32 mW (estimates). It stands in `signoff/pending` with its cause, after three
+  attempts. The sign-off command gives an open verdict exit status 0.
+- The ECO's routed netlist proved equal to the patched RTL, and its frozen exceptions equal to the cells that it
+  removed.
+- Every project check passed on the base top and on the ECO's, each once refusing its bad input.
 
-Release 1.2 (commit 7b14e8e) is the frozen design under the ECO. It is release 1.1 on a smaller outline, derived
-again from release 1.1's routed cell area (specification, Outline after the hold recovery), and its release run
-and figures are in the run record Release 1.2.
+`signoff run --release` then passed at `dac_channel` and `dac_backend` and failed at `dac_backend_pair_mask`,
+where nothing may be open, on the same power goal alone. The figures below come from this release run; the
+commits after 266bcbc change only records and documents.
 
-Release 1.4 is under way on this branch and is **not yet released**: no release run of it has been made
-(specification, section Release 1.4; run record Release 1.4). It rebuilds both levels from the same frozen RTL,
-model, vectors and testbench with spare cell clusters (about 1% of each level's cells), a scan enable tree that is
-built once and kept from repair, a hold repair that no longer pads endpoints that meet the margin, and one FF
-library list. The pair mask ECO is applied again to the rebuilt top, in a patch revision that gives the mask
-registers clock gates. The scripts that `make signoff` runs build all of it, and the shift-mode power check joins
-the project's checks. Development builds of commit 9b42285 (base levels) and b2657f9 (the ECO) gave SIGNOFF PASS
-at `dac_channel` (16.570 mW, +24.1 ps setup at SS, +9.8 ps hold at FF) and at `dac_backend` (157.37 mW, +37.5 and
-+4.9 ps), the partitions' `scan_en` pins 2.2 ps apart with the latest scan enable pin at 375.4 ps at SS (release
-1.3: about 540 ps apart and 1,324.9 ps), and 1,280 hold buffers at the base top (release 1.3: 2,258). The ECO's
-top misses the release's power goal of 157.32 mW after three attempts, and stands in `signoff/pending` with its
-best figure and cause. The figures in the table below are still those of release 1.3.
+So release 1.4's partition and base top are signed off, and its top with the pair mask ECO, which is the top
+that is handed off, is not: an open item is not signed off. Release 1.3 (commit e5643bf) stays the signed-off
+release of the ECO's top.
 
-Open on this branch: the release run of release 1.4, and with it the integration notes, pictures and region
-tables of its layouts; the ECO's power goal (`signoff/pending`); a metal-only fix with the spares has not been
-tried; the ECO's new flops join kept scan enable leaves without a bound on their load (design review, row Q4);
-the partition's power lies within the spread between layout runs of release 1.1's; the abstract-against-flat
-check's single-pin column can show a pin far more pessimistic than it is (run record Release 1.2); four mutants
-survive at the base levels, judged by reading the RTL (run record Mutants at both levels), and the same three
-base-logic survivors come up in the ECO's draw. The run record Release 1.4 traces the items that release 1.3 left
-untraced: the top's hold buffers, the FF library list (two names of one file), the partition's dclk arrival
-(expected, not a fault) and the functional mode's scan input paths (now reported apart by flat timing). What
-stays open in release 1.3 itself is listed in the run record Release 1.3.
+Release 1.4's goals (specification, section Release 1.4), from its release run:
+
+| goal | bound | result |
+|---|---|---|
+| sign-off | SIGNOFF PASS at all three configurations | PASS, PASS, OPEN on the power goal |
+| power of the ECO's top at TT on the workload | at most 157.32 mW | 157.46 mW, missed; pending (estimate) |
+| power of the partition at TT on the workload | at most 16.66 mW | 16.570 mW (estimate) |
+| hold buffers of the base top | at most 1,752 | 1,280 (380 in the partition) |
+| spread of the partitions' `scan_en` pins, SS | at most 100 ps | 2.4 ps, 3.7 ps on the ECO's top (release 1.3: about 540 ps) |
+| latest scan enable pin of the flat design, SS | at most 600 ps | 379.6 ps, 382.2 ps on the ECO's top (release 1.3: 1,324.9 ps) |
+| utilization inside the level counts' windows | 56 to 60%, 50 to 54% | 58.5%, 51.9% base top, 52.2% ECO's top |
+| die area, outlines unchanged | inside the locked goals | 9,946 and 99,031 um2, unchanged |
+
+The spares take 364 cells (40.0 um2) in the partition and 377 (41.4 um2) at the top. In the shift mode the
+ECO's top with its partitions takes 31.72 mW at TT, with static drops of 0.25% at the top and 0.05% in a
+partition (estimates; integration notes, Shift mode power and IR drop). The landing test runs in about 20
+minutes.
+
+Open: the ECO's power goal (`signoff/pending`); a metal-only fix with the spares has not been tried; the ECO's
+new flops join kept scan enable leaves without a bound on their load (design review, row Q4); the partition's
+power lies within the spread between layout runs; the abstract-against-flat check's single-pin column can show
+a pin far more pessimistic than it is (run record Release 1.2); four mutants survive at the base levels, judged
+by reading the RTL (run record Mutants at both levels), and the same three base-logic survivors come up in the
+ECO's draw. The run record Release 1.4 gives the traces of the items that release 1.3 left untraced, the
+rebuild, the release run and what went unchecked.
+
+Release 1.3 (commit e5643bf) is release 1.2 with the pair mask (specification, section Pair mask (release 1.3)),
+added as a functional ECO on release 1.2's routed top. Its release run ended `make signoff` with exit status 0
+and SIGNOFF PASS at all three configurations, and `--release` passed on each (run record Release 1.3).
+Release 1.2 (commit 7b14e8e) is the frozen design under that ECO (run record Release 1.2).
+
+The ECO's changes to the RTL, the model and the testbench are patches in `eco/pair_mask/` that make applies to a
+copy under `build/`, so the RTL, model and testbench in the tree stay those of the base design. The ECO is a
+scripted stage (`make eco-pair_mask`) on the routed database, signed off by its own configuration
+`signoff/dac_backend_pair_mask.toml`, which includes the top's locked limits unchanged and adds the ECO's
+targets and the release's goals. The partitions do not change.
 
 The RTL is frozen. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
@@ -83,6 +93,7 @@ check, and their dies lie outside the new goals.
 
 | release | commit | what it is |
 |---|---|---|
+| 1.4 | 266bcbc | release 1.3's design rebuilt with spare cells, a planned scan enable tree and the hold repair fixed, and the pair mask ECO applied again with clock gates for its mask registers. make signoff exit status 0 with SIGNOFF PASS at dac_channel and dac_backend and SIGNOFF OPEN at dac_backend_pair_mask on the release's power goal (pending); --release passed at both levels and failed at the ECO's configuration on that goal; the partition and base top are signed off, the top with the ECO is not; run record Release 1.4 |
 | 1.3 | e5643bf | release 1.2 with the pair mask ECO on its routed top; signed off: make signoff exit status 0 with SIGNOFF PASS at dac_channel, dac_backend and dac_backend_pair_mask, and --release passed on all three. Its first release run, of 05de44f, made the same layouts but failed the ECO configuration's record check, whose rows were committed after it; run record Release 1.3 |
 | 1.2 | 7b14e8e | release 1.1 on an outline derived again from its recovered cell area; signed off: make signoff exit status 0 with SIGNOFF PASS at both levels, and --release passed at both levels. Its first release run, of bd199eb, made the same layouts but failed the abstract-against-flat check at the clock pins; run record Release 1.2 |
 | 1.1 | fe90c2e | release 1.0 with its hold and scan causes removed. SIGNOFF PASS at both levels, but not signed off: the level counts failed on the partition's utilization (55.97%, window 56 to 60%); run record Release 1.1 |
@@ -95,41 +106,44 @@ took 38 minutes on 15 cores, and in the two release runs of 1.2 50 and 91 minute
 design rule check alone took 44 minutes). Its sign-off steps must not share the machine with another sign-off run: in the
 release run of 1.0, and in the first attempt at the release run of 1.1 (the partition's `--release` run beside
 the top's sign-off step), the top's sign-off step was stopped by the out-of-memory killer on a 47 GB machine.
-Give `make signoff` the machine, or at least 20 GB to spare, and run the `--release` runs after it. With the ECO, the release run of 05de44f took 172 minutes with a landing test beside it, and that of e5643bf
-140 minutes alone, followed by 85 minutes of `--release` on the three configurations.
+Give `make signoff` the machine, or at least 20 GB to spare, and run the `--release` runs after it. With the
+ECO, the release run of 05de44f took 172 minutes with a landing test beside it, that of e5643bf 140 minutes
+alone, followed by 85 minutes of `--release` on the three configurations, and that of 266bcbc (release 1.4)
+144 minutes alone, followed by 89 minutes of `--release`.
 
 ## Targets and results
 
-The top's rows come from release 1.3's top, the ECO's, and the partition's rows, which the ECO does not touch,
-from the partition of the same run. Every figure comes from the release run of commit e5643bf, and equals that of the run of 05de44f: the sign-off
-command's runs in its `make signoff`, or the project's own checks that it ran on the ECO's top (region table,
-flat timing, level counts, abstract against flat). Release 1.2's top figures are in the run records Release 1.2
-and Pair mask ECO (release 1.3), and release 1.1's in the run record Release 1.1.
+The top's rows come from release 1.4's top with the pair mask ECO, the top that is handed off, and the
+partition's rows from the partition of the same run. Every figure comes from the release run of commit 266bcbc:
+the sign-off command's runs in its `make signoff`, or the project's own checks that it ran on the ECO's top
+(region table, flat timing, level counts, abstract against flat). Release 1.3's figures are in the run records
+Release 1.3 and Pair mask ECO (release 1.3), and both releases side by side in the run record Release 1.4.
 
 | target | limit | result | run |
 |---|---|---|---|
 | throughput | 8 samples per channel per cycle | 8 | bench, test=workload |
 | ingress to DAC port latency | at most 10 cycles, equal in all channels | 9, spread 0 | bench, test=workload |
-| partition setup, SS with OCV | 0 ps or more | +24.7 ps | sign-off of dac_channel (slack) |
-| partition hold, SS and FF | 0 ps or more | +31.0 ps SS, +10.9 ps FF | sign-off of dac_channel (slack) |
-| top setup / hold | 0 ps or more | +15.5 / +6.3 ps (hold +25.1 ps at SS) | sign-off of dac_backend_pair_mask (slack) |
-| flat timing across the boundary | 0 ps or more | +83.0 ps setup, +29.3 ps hold (FF) | flat timing result on the ECO's top |
-| dclk insertion, skew (partition) | 350 ps, 80 ps | 279.6 ps, 17.5 ps at SS | region table |
-| cclk through the hierarchy | 595 ps, 100 ps | 451.7 ps, 78.4 ps over every sink with the SRAMs, at SS | region table on the ECO's top |
-| cclk planned trunk | M6 trunk, one M7 drop a slice | built; slice drops 225 to 245 ps and centre 187 ps from the pin at SS, a tree that the ECO does not change | region table of release 1.2 |
-| DAC port registers to the clock mean | 25 ps | 5.9 ps (dclk), 19.2 ps (cclk ports) | region table on the ECO's top |
-| utilization | partition 58%, top 52% | 57.9%, 52.2% | level counts on the ECO's top |
+| partition setup, SS with OCV | 0 ps or more | +24.1 ps | sign-off of dac_channel (slack) |
+| partition hold, SS and FF | 0 ps or more | +32.5 ps SS, +9.8 ps FF | sign-off of dac_channel (slack) |
+| top setup / hold | 0 ps or more | +37.5 / +6.1 ps (hold +28.3 ps at SS) | sign-off of dac_backend_pair_mask (slack) |
+| flat timing across the boundary | 0 ps or more | +73.5 ps setup, +44.8 ps hold (FF) | flat timing result on the ECO's top |
+| dclk insertion, skew (partition) | 350 ps, 80 ps | 255.8 ps, 21.1 ps at SS | region table |
+| cclk through the hierarchy | 595 ps, 100 ps | 472.0 ps, 81.1 ps over every sink with the SRAMs, at SS | region table on the ECO's top |
+| cclk planned trunk | M6 trunk, one M7 drop a slice | built; slice drops 229 to 253 ps and centre 184 ps from the pin at SS | region table on the ECO's top |
+| DAC port registers to the clock mean | 25 ps | 8.7 ps (dclk), 13.4 ps (cclk ports) | region table on the ECO's top |
+| utilization | partition 58%, top 52% | 58.5%, 52.2% | level counts on the ECO's top |
 | outline | about 3.5:1; 9,800 to 10,100 and 97,500 to 100,500 um2 | 3.51:1; 9,946 and 99,031 um2 | level counts, sign-off goals |
-| SLVT share | at most 28% | 1.8% partition, 7.0% top, 2.9% over all levels | level counts on the ECO's top |
+| SLVT share | at most 28% | 0.9% partition, 5.8% top, 1.9% over all levels | level counts on the ECO's top |
 | channels between partitions | at most 10 um | 8.2 um | level counts |
 | M7 reserved for the chip | a third | 33.4%, all 54 stripes open in the abstract | level counts, hand-off view reader |
-| static IR drop | 0.5% partition, 1.5% top | 0.39%, 1.15% (estimates) | sign-off power and IR |
+| static IR drop | 0.5% partition, 1.5% top | 0.42%, 1.15% (estimates) | sign-off power and IR |
 | mutants | 85% (26 of 30), control 70% | 30 of 30 and 19 of 20; 28 of 30 and 19 of 20 at the top and on the ECO's patched copy | sign-off of each configuration (mutants) |
-| power at TT on the workload | none | 16.576 mW partition (16.584 in 1.1), 157.78 mW top with partitions (157.32 in 1.2, 157.60 in 1.1) (estimates) | sign-off power |
-| placed instances (planned size) | 38,000 partition, 39,000 top | 35,854 and 39,462; the ECO's cells take the top past its planned size (37,259 in release 1.2), while the size check counts 21,942 synthesized cells, buffers aside, against its bar of 45,000 | sign-off of each level |
-| abstract against flat | 5 ps | every clock pin within the limit; boundary groups' worst paths within 3.8 ps at SS (the view pessimistic on cclk input hold) and 2.7 ps at FF, on the ECO's top | abstract-vs-flat on the ECO's top |
-| ECO cells added, moved | at most 2,726, none | 2,318, 0 (115 removed) | sign-off of dac_backend_pair_mask (frozen, goals) |
-| ECO nets rerouted | at most 4,444 | 3,372 | sign-off of dac_backend_pair_mask (frozen, goals) |
+| power at TT on the workload | none (release goals: 16.66 mW partition, 157.32 mW top) | 16.570 mW partition, 157.46 mW top with partitions, over its goal (estimates) | sign-off power |
+| scan enable | partitions' pins within 100 ps, every pin by 600 ps, SS | 3.7 ps, 382.2 ps | scan enable arrival on the ECO's top |
+| placed instances (planned size) | 38,000 partition, 39,000 top | 36,209 and 38,177 (37,816 without spares, taps, fill and decap); the size check counts 21,879 synthesized cells, buffers aside, against its bar of 45,000 | sign-off of each level |
+| abstract against flat | 5 ps | every clock pin within 1.2 ps; boundary groups' worst paths within 2.6 ps at SS (the view 7.8 to 10.3 ps pessimistic on cclk input hold) and 1.7 ps at FF, on the ECO's top | abstract-vs-flat on the ECO's top |
+| ECO cells added, moved | at most 2,336, none | 1,964, 0 (138 removed) | sign-off of dac_backend_pair_mask (frozen, goals) |
+| ECO nets rerouted | at most 4,050 | 2,906 | sign-off of dac_backend_pair_mask (frozen, goals) |
 
 The run records are in `runs/`, with a row in its table for every layout run that decided something.
 
