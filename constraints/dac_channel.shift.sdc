@@ -74,8 +74,8 @@ set_false_path -hold -from $to_dclk_sources -to $to_dclk_stages
 # cclk to dclk: sample FIFO entries
 # An entry's words, mark and lap bit are written together in cclk. The dclk read side takes them into
 # the read register and into its alignment state (aligned flag, lap count and mark error) only while the
-# synchronized write side is aligned and the read count trails the write count by four entries, so they
-# are stable for three cycles before the read.
+# synchronized write side is aligned. Over the allowed sysref captures an entry is read 2 to 7 cycles after
+# it is written and 1 to 6 cycles before it is written again, so it is stable before the read and after it.
 set sample_entries [get_cells {u_fifo.entry_live* u_fifo.entry_ref* u_fifo.entry_mark* u_fifo.entry_lap*}]
 set sample_readers [get_pins {u_fifo.rd_live*/D u_fifo.rd_ref*/D u_fifo.rd_aligned*/D u_fifo.rd_lap*/D
   u_fifo.mark_error*/D}]

@@ -303,10 +303,12 @@ Bring each channel up in this order.
 
 1. Hold every reset for at least 8 cycles and release it. Read STATUS until bits 1 and 2 (write side and read
    side waiting) are both set.
-2. Send one sysref event to ``ing_sysref`` and to every ``dacN_sysref``. Channel N's ``dacN_sysref`` must be
-   captured by dclkN from 1 cycle before to 3 cycles after the cclk capture of ``ing_sysref``. STATUS bit 0
-   then shows the channel aligned, and the latency from ``ing_data`` to ``dacN_data`` is 9 cycles in every
-   channel. If it stays clear, write ARM and start again.
+2. Send one sysref event to ``ing_sysref`` and to every ``dacN_sysref``. Whatever the phase between the clocks,
+   channel N's ``dacN_sysref`` must be captured by dclkN from 1 cycle before to 3 cycles after the cclk capture of
+   ``ing_sysref``. STATUS bit 0 then shows the channel aligned, and the latency from ``ing_data`` to
+   ``dacN_data`` is 9 cycles in every channel. From 2 to 1 cycles before, the channel may align or stay waiting.
+   Outside these limits the outcome is not defined (interface specification, section Latency). If bit 0 stays
+   clear, write ARM and start again.
 3. Every later sysref must fall on a multiple of 8 cycles of the count. One that does not is reported and
    changes nothing.
 4. Continue with the alignment search and the learning set-up of the specification, section Bring-up.

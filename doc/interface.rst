@@ -296,9 +296,10 @@ Latency
 
 Let e0 be the cclk edge that captures ``ing_sysref`` together with the word presented at it, and d0 the dclkN edge
 that captures ``dacN_sysref``. Once channel N is aligned, the word captured at cclk edge e0 + n leaves the DAC
-port register at dclkN edge d0 + n + 9, in every channel. The channel aligns when d0 comes from 1 cycle before to
-3 cycles after e0. At 2 cycles before it may align or stay waiting, and further out it stays waiting with the idle
-code at the port.
+port register at dclkN edge d0 + n + 9, in every channel. Whatever the phase between the clocks, the channel
+aligns when d0 comes from 1 cycle before to 3 cycles after e0. From 2 to 1 cycles before it may align or stay
+waiting. A capture outside these limits is not allowed, and its outcome is not defined: about 4 cycles after, the
+reads meet the rewrites of their entries.
 
 DAC port
 ========
@@ -715,8 +716,7 @@ read side when the partition carries the command out, some dclk cycles later.
      - ``dac_sysref`` = 1 at any other cycle
      - ``rd_align_error`` is set, nothing moves
    * - read side aligned
-     - a read whose entry's lap bit differs from the read side's pass count (a slip of 4 to 11 cycles with the read
-       side behind, or 5 to 12 with it ahead)
+     - a read whose entry's lap bit differs from the read side's pass count (a slip in the range below)
      - ``mark_error`` is set, the side waits again and the port gives the idle code until a later ``dac_sysref``
        aligns it
    * - read side aligned
@@ -728,8 +728,10 @@ read side when the partition carries the command out, some dclk cycles later.
        read logic in the same cycle is ignored
 
 The read register loads only while the write side's aligned flag, synchronized into dclk, is set. STATUS bit 0 is
-the read side's aligned state. Send a sysref only after STATUS bits 1 and 2 both show waiting. A slip smaller than
-the lap bit shows moves the latency without an error, and only the next sysref reports it as an alignment error.
+the read side's aligned state. Send a sysref only after STATUS bits 1 and 2 both show waiting. With d0 k to k + 1
+cycles after e0 (k = -2 to 2), a slip of 4 - k to 11 - k cycles with the read side behind, or of 5 + k to 12 + k
+cycles with it ahead, sets ``mark_error``. A smaller slip moves the latency without an error, and only the next
+sysref reports it as an alignment error. A larger one can go unseen.
 
 Where requests meet
 ===================

@@ -103,10 +103,13 @@ port. The latency from ingress to the DAC port is exactly 9 cycles in every chan
      - DAC port register (``dac_data``, 608 bits)
 
 Each side of the FIFO counts its own cycles from one sysref event (section Alignment), so the count, and with it
-the latency, is the same in all four channels. The read register loads an entry four cycles after it was written,
-in the middle of the eight entries. The entries alone would let the two captures of one sysref event lie 3 cycles
-apart in either direction. The read side also waits for the write side's aligned flag, which crosses into dclk
-through a two-flop synchronizer, so the dclk capture may come at most 1 cycle before the cclk capture.
+the latency, is the same in all four channels. The read register loads an entry four cycles after it was written
+when both sysref captures fall on one edge, in the middle of the eight entries. Over the captures that section
+Alignment allows, from 2 cycles before to 3 cycles after, it loads it 2 to 7 cycles after the write and 1 to 6
+cycles before the entry is written again. The entries alone would let the two captures of one sysref event lie 3
+cycles apart in either direction. The read side also waits for the write side's aligned flag, which crosses into
+dclk through a two-flop synchronizer, so the dclk capture may come at most 1 cycle before the cclk capture for the
+read side to align for sure.
 
 Reference path
 --------------
@@ -722,14 +725,16 @@ in the south port band. A side aligns its count on the first sysref after its ow
   ``dac_sysref`` aligns it again.
 
 Marks go only into entry 0, and the read side reads entry c at its count c, so after the alignment a mark cannot
-show a slip between the sides. The lap bit does. A slip of 4 to 11 cycles with the read side behind, or of 5 to 12
-cycles with it ahead, sets ``mark_error``. A smaller slip still reads written entries but moves the latency, and
-only the next sysref shows it, as an alignment error.
+show a slip between the sides. The lap bit does. With the ``dacN_sysref`` capture k to k + 1 cycles after the
+``ing_sysref`` capture (k = -2 to 2), a slip of 4 - k to 11 - k cycles with the read side behind, or of 5 + k to
+12 + k cycles with it ahead, sets ``mark_error``. A smaller slip still reads written entries but moves the latency
+without an error, and only the next sysref shows it, as an alignment error. A larger one can go unseen.
 
-The ``dacN_sysref`` capture may come from 1 cycle before to 3 cycles after the ``ing_sysref`` capture of the same
-event. At 2 cycles before, the read side aligns only if the write side's aligned flag crosses its synchronizer in
-the shortest time. Further out the read side does not align and the port stays idle, so the latency is never other
-than 9.
+Whatever the phase between the clocks, the read side aligns when the ``dacN_sysref`` capture comes from 1 cycle
+before to 3 cycles after the ``ing_sysref`` capture of the same event. From 2 to 1 cycles before, it may align or
+stay waiting, as the write side's aligned flag crosses its synchronizer sooner or later. Inside these limits the
+latency is never other than 9. A capture outside them is not allowed, and its outcome is not defined: about 4
+cycles after, the reads meet the rewrites of their entries.
 
 Every later sysref must fall on a multiple of 8 cycles of the count. One that does not is reported and changes
 nothing, so the latency never moves. A sysref that reached only one side, or reached the sides at different events,

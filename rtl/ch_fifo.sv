@@ -139,8 +139,10 @@ module ch_fifo
   assign rd_first_read = ~rd_aligned & rd_counting & ~sysref_seen & (rd_count == 3'd0);
   assign rd_go_aligned = rd_first_read & rd_mark & wr_aligned_sync & ~rd_arm;
   // Check the lap of every entry read while aligned
-  // The write side flips each entry's lap bit once per pass, so a read that slips by four cycles or more
-  // against the writes finds the wrong lap. Marks go only to entry 0 and cannot show such a slip.
+  // The write side flips each entry's lap bit once per pass, so a read that slips against the writes by a
+  // pass finds the wrong lap. With the dac_sysref capture k to k + 1 cycles after the ing_sysref capture
+  // (k = -2 to 2), that is a slip of 4 - k to 11 - k cycles with the read side behind, or of 5 + k to
+  // 12 + k cycles with it ahead. Marks go only to entry 0 and cannot show such a slip.
   assign rd_lap_expected = (rd_count == 3'd0) ? ~rd_lap : rd_lap;
   assign rd_mark_slip = rd_aligned & wr_aligned_sync & (entry_lap[rd_count] != rd_lap_expected);
   assign rd_stay_aligned = rd_aligned & wr_aligned_sync & ~rd_mark_slip & ~rd_arm;

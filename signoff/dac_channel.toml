@@ -130,7 +130,7 @@ reason = "response FIFO words, read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.entry_live", "u_fifo.entry_ref", "u_fifo.entry_mark", "u_fifo.entry_lap"]
-reason = "sample FIFO entries, read four entries behind the writes and only while the synchronized write side state says aligned"
+reason = "sample FIFO entries, read 2 to 7 cycles after they are written and 1 to 6 cycles before they are written again, and only while the synchronized write side state says aligned"
 
 # release 1.4's power goal: release 1.2's 16.576 mW and 0.5% (specification, section Release 1.4), an
 # estimate
