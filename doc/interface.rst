@@ -16,7 +16,8 @@ Conventions
   slowest clock that it reaches.
 - No port accepts a transfer while the logic behind it is in reset (section Resets).
 - Register values are 16 bits. Bits that a table does not list read 0 and are ignored when written. A read of an
-  unlisted register returns 0, and a write to it or to a read-only register is ignored.
+  unlisted or write-only register returns 0 and has no effect, and a write to an unlisted or read-only register is
+  ignored.
 - Fields marked 0 in a word format are sent as 0 and ignored on receipt.
 
 Top ports
@@ -462,11 +463,12 @@ Each channel has its own set, selected by the packet's channel field.
    * - 3
      - SWEEPS
      - rw
-     - [3:0] sweeps per update S, 0 acting as 1. Reset 1
+     - [3:0] sweeps per update S, 0 acting as 1, and a read returns the value written. Reset 1
    * - 4
      - TOP_STATUS
      - r, write 1 to clear bits 1 and 0
-     - [0] parity error (sticky), [1] tag error (sticky), [2] channel in dclk reset, [3] update running
+     - [0] parity error (sticky), [1] tag error (sticky), [2] channel in dclk reset, as the top sees it (section
+       Resets), [3] update running
    * - 5
      - UPDATES
      - r
@@ -627,9 +629,9 @@ Partition registers
 
 WINDOW and GUARD take effect at the next window. Bits 1 and 2 of CTRL take effect at once. A write that turns bit
 0 on makes the window in progress invalid, and the next window can be valid. A write that turns it off makes the
-window in progress invalid, and learning stops at its end, or once the previous dump has drained if that is
-later. The
-gain and offset loops step only at the end of a valid window, so they run only while bit 0 is set.
+window in progress invalid, and learning stops at its end, or once the previous dump has drained (its last word
+has entered the response FIFO) if that is later. The gain and offset loops step only at the end of a valid window,
+so they run only while bit 0 is set.
 
 Responses
 =========
@@ -660,7 +662,8 @@ response port never waits on the command port. Bit 39 tells the two kinds apart.
      - sweep end (the window is the last of its sweep)
      - 0
    * - [28:24]
-     - window number mod 32, counting valid windows since the last reset of either domain
+     - the number of valid windows before this one since the last reset of either domain, mod 32 (the first is
+       0)
      - 0 in [28:20]
    * - [23:0]
      - accumulator value, signed
@@ -774,7 +777,9 @@ free.
      - the mean hold applies after every step of its update
    * - a partition register
      - a read and the commands around it
-     - the answer shows every earlier command's effect and no later one's
+     - the answer shows every earlier command's effect and no later one's. STATUS is the exception: its bits 1 and
+       3 can already show an ARM sent after the read, and bits 0 and 2 the read side's waiting that follows from
+       it. Wait for the STATUS answer before you send ARM
    * - ``cmd_ready`` low
      - commands from the packet decoder and the engine
      - both wait at the top. Nothing is lost while the FIFO is only full. A packet for that channel waiting at the
@@ -833,6 +838,7 @@ The table gives what the ports show during each reset and what happens to transf
 leaves in the design is given in the specification, section Resets. Inside a partition a reset of either domain
 resets both sides. Channels whose dclk domain is not reset are not affected by its reset. "The top sees the reset"
 means ``dclkN_rst_n`` after its two-flop synchronizer in cclk, which follows the port by two or three cclk cycles.
+Each output shows the value that the table gives from at most 8 cycles of its own clock after the reset port falls.
 
 .. list-table::
    :header-rows: 1
@@ -906,8 +912,9 @@ the window. A dump word that the top already holds when a dclkN reset starts is 
 then clears.
 
 After the release, ``pkt_ready``, ``cmd_ready`` and ``rsp_valid`` rise only when every side behind them has seen
-the release, a few cycles after the reset port rises. An access in the first cycle after the release is taken at
-the first edge at which its ready is high, and exactly once. A packet for partition N held from the first cycle
-after ``dclkN_rst_n`` rises is either rejected, while the top still sees the reset, or carried out once. Both
-outcomes are allowed, and no packet is both rejected and carried out. Each side of a sample FIFO waits for a sysref
-after the release (section Alignment events).
+the release. ``pkt_ready`` rises at most 4 cclk cycles after ``cclk_rst_n`` rises, and ``cmd_ready`` at most 8 cclk
+cycles after the later of the partition's two reset ports rises. ``rsp_valid`` can rise from the same edge on. An
+access in the first cycle after the release is taken at the first edge at which its ready is high, and exactly
+once. A packet for partition N held from the first cycle after ``dclkN_rst_n`` rises is either rejected, while the
+top still sees the reset, or carried out once. Both outcomes are allowed, and no packet is both rejected and
+carried out. Each side of a sample FIFO waits for a sysref after the release (section Alignment events).

@@ -478,7 +478,8 @@ A window is valid when all of the following hold:
 - learning was on for its whole length,
 - the read side of the sample FIFO was aligned for its whole length,
 - no restart came during it,
-- at its end the dump of the previous valid window has drained.
+- at its end the dump of the previous valid window has drained, that is, its last word has entered the response
+  FIFO.
 
 A reset of either domain restarts the window timer, so no window spans a reset. Only a valid window advances w.
 An invalid window is cleared and not dumped, and the next window repeats its w.
