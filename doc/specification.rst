@@ -765,7 +765,7 @@ Bring each channel up in the order below. The registers are described in the int
    a thermometer pair whose cell the signal's level often reaches. After UPDATES increments, wait two sweeps and
    read the pair's four store words, then write its trim 4 codes higher. After the next update, wait two sweeps
    and read the four words again. If their sum rose, the polarity is 0. If it fell, the polarity is 1. Write the
-   pair's code back.
+   pair's code back. With a noisy receiver, measure several such pairs and take the majority.
 7. Set the polarity, a THRESHOLD above what noise alone gives over S sweeps, and SWEEPS. Learning then runs. Trim
    updates start only now, after g and o have settled, so that the gain loop cannot hide a common trim error.
 
