@@ -38,7 +38,9 @@ with exit status 0:
 
 `signoff run --release` then passed at `dac_channel` and `dac_backend` and failed at `dac_backend_pair_mask`,
 where nothing may be open, on the same power goal alone. The figures below come from this release run; the
-commits after 266bcbc change only records and documents.
+commits after 266bcbc change only records, documents and comments: the comment above the sample FIFO's lap check
+and the reason beside its entries' crossing in the partition's constraints and sign-off configuration. No RTL
+statement, constraint value, exception or layout setting changed.
 
 So release 1.4's partition and base top are signed off, and its top with the pair mask ECO, which is the top
 that is handed off, is not: an open item is not signed off. Release 1.3 (commit e5643bf) stays the signed-off
